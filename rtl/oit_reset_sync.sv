@@ -1,0 +1,44 @@
+// Reset synchronizer. Two flops with asynchronous set and reset take the pin at once and release it on the clock;
+// two plain flops then resample it, so the reset that logic sees also asserts on a clock edge.
+module oit_reset_sync (
+  input  logic clk,
+  input  logic rst_pin_n,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic hold_first;
+  logic hold_second;
+  logic held_n;
+  logic resample_first_n;
+  logic resample_second_n;
+
+  // Asynchronous assertion: the first flop is reset and the second set, so the
+  // second flop's QN is the active-low output without an inverter between stages
+  DFFASRHQNx1_ASAP7_75t_L u_first (
+    .CLK    (clk),
+    .D      (1'b1),
+    .SETN   (1'b1),
+    .RESETN (rst_pin_n),
+    .QN     (hold_first)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_L u_second (
+    .CLK    (clk),
+    .D      (hold_first),
+    .SETN   (rst_pin_n),
+    .RESETN (1'b1),
+    .QN     (hold_second)
+  );
+
+  // Test mode takes the pin straight to the resample flops
+  assign held_n = test_mode ? rst_pin_n : hold_second;
+
+  always_ff @(posedge clk) begin
+    resample_first_n <= held_n;
+    resample_second_n <= resample_first_n;
+  end
+
+  assign rst = ~resample_second_n;
+
+endmodule

@@ -1,0 +1,18 @@
+// Behavioural model of the kit clock gate for the project's own simulations
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open_latch;
+
+  always_latch begin
+    if (!CLK)
+      open_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & open_latch;
+
+endmodule
