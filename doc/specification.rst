@@ -388,8 +388,9 @@ answered even during a core reset. The others live in the core domain. The stick
 can also be masked at the source: a masked event still has its effect (the fragment or
 lane is dropped) but does not set its flag. A write of 1 clears a sticky flag; a flag
 that is set in the same cycle stays set. ``DROP_COUNT`` is reserved for a later revision,
-which will count the fragments dropped in the tile with a 12-bit count that saturates at
-4,095 (up to four drops can arrive in one cycle) and is cleared at the tile's first quad.
+which will count the fragments that the banks drop at the list or pool limit in the tile
+(lane errors are not counted), with a 12-bit count that saturates at 4,095 (up to four
+drops can arrive in one cycle) and is cleared at the tile's first quad.
 
 Clock gating and scan
 ---------------------
