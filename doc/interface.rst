@@ -226,7 +226,7 @@ of a partition is the top's clocked core reset, active low and synchronous.
    * - ``sts_busy``
      - out
      - 1
-     - Level: clearing the heads after reset, or walking
+     - Level: in reset, clearing the heads after reset, or walking
    * - ``sts_append_done``
      - out
      - 1

@@ -69,8 +69,8 @@ emits one pixel every ``W/4`` cycles.
      - 16 cycles
      - one node read a cycle, up to 16 nodes
    * - Tile resolve after T0
-     - 4,130 cycles
-     - 255W + W + 3W/4 + 22 (2,076 at W = 8)
+     - 4,133 cycles
+     - 255W + W + 3W/4 + 22, plus 3 cycles of control registers (2,079 at W = 8)
 
 Clocks, resets and modes
 ------------------------
@@ -294,10 +294,15 @@ of the next slot. Every later step is a fixed number of cycles after it.
      - 22
 
 The latency is fixed at 22 cycles, within the 24 that tile writeback allows. The sorter
-takes 16 cycles from the first beat at its pins to the pixel at its pins. A tile
-therefore ends ``255W + W + 3W/4 + 22`` cycles after ``T0`` plus the bank's two-cycle
-start, and the drain of the append pipelines after ``quad_last`` must stay under 70 cycles
-for the 4,200-cycle tile target.
+takes 16 cycles from the first beat at its pins to the pixel at its pins. At W = 8 the
+network has three pipeline stages and the blend two groups, so the sorter takes 10 cycles
+and the latency is 16.
+
+``T0`` is the edge that sets the top's ``ctl_resolve`` register for bank 0. The bank
+registers the pulse at its pin one cycle later and starts slot 0 two cycles after that, so
+pixel ``n`` of the tile is at the east edge in cycle ``T0 + W + 25 + n*W/4`` and the last
+one at ``T0 + 4,133`` at W = 16. The drain of the append pipelines after ``quad_last``
+must therefore stay under 67 cycles for the 4,200-cycle tile target.
 
 Sort
 ~~~~

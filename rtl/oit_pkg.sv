@@ -33,7 +33,7 @@ package oit_pkg;
   localparam int TOP_CHAINS = 4 * BANK_CHAINS + SORT_CHAINS + 2;
 
   // Slot end to pixel at the east edge, in core cycles
-  localparam int PIXEL_LATENCY = 22;
+  localparam int PIXEL_LATENCY = (SORT_WIDTH == 16) ? 22 : 16;
   localparam int PIXEL_LATENCY_MAX = 24;
 
 endpackage
