@@ -1,0 +1,47 @@
+# Bank partition, functional mode
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# Top side of each pin, 700 ps
+set outside [at_mean_arrival core_clk]
+
+# Quad lane, control and reset
+set inputs [get_ports {lane_* ctl_* core_rst_n}]
+set_input_delay {*}$outside -max 700 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+# Credit, status and return beats
+set outputs [get_ports {credit_* sts_* ret_*}]
+set_output_delay {*}$outside -max 700 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Scan chains
+set_input_delay {*}$outside -max 700 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 700 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Test controls
+# Sign-off holds scan_en and test_mode constant in both modes, and the flow leaves them free so
+# that the shift paths are closed at this clock too. They start at the clock edge because they
+# fan out to every flop and are never timed at sign-off, so a budget would only add buffers.
+set tests [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 0 $tests
+set_input_delay {*}$outside -min 0 $tests
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have only a typical view, so they take a 10% derate.
+set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x34 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
