@@ -30,27 +30,51 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "oit_resolver_tb",
-    "files": ["tb/oit_scoreboard_pkg.sv", "tb/oit_resolver_tb.sv"],
+    "files": [
+      "tb/oit_scoreboard_pkg.sv",
+      "tb/oit_resolver_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=hazard",
       "+test=limits",
       "+test=lane_error",
       "+test=ring",
       "+test=reset_alone",
-      "+test=reset_both",
-      "+test=reset_bridge",
+      "+test=reset_both +seed=4",
+      "+test=reset_bridge +seed=3",
       "+test=short_after_long"
     ]
   },
@@ -66,9 +90,14 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/oit_resolver/config.mk",
-    "sdc": ["flow/sdc/oit_resolver.sdc"]
+    "sdc": [
+      "flow/sdc/oit_resolver.sdc"
+    ]
   },
-  "goal": {"figure": "bench_tile_cycles", "claimed": null},
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

@@ -358,7 +358,10 @@ and has no effect. An access to any other address gets the error response.
 
 ``CTRL.enable`` at 0 holds ``quad_ready`` at 0 from the next append-phase decision on; a
 tile that has had its ``quad_last`` still resolves. The masks keep an event from setting
-its flag, and the fragment or lane is still dropped.
+its flag, and the fragment or lane is still dropped. A mask acts on the events that
+happen while it is set, so a tile gets one setting only if ``CTRL`` is written while the
+append pipelines are idle, for example after the previous tile's first pixel and before
+the tile's first quad.
 
 Where requests meet
 -------------------

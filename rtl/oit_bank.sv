@@ -239,13 +239,31 @@ module oit_bank
     head_half <= head_pixel[0];
   end
 
+  // Checks run in simulation only, and only after two cycles of reset, because a random
+  // start state means nothing before the reset has acted
+`ifndef SYNTHESIS
+  logic checks_armed;
+  logic reset_seen;
+
+  initial begin
+    checks_armed = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    reset_seen <= rst;
+    if (rst && reset_seen)
+      checks_armed <= 1'b1;
+  end
+
   // The sequencer sends no entry and no resolve while the heads are cleared or walked
   always_ff @(posedge core_clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       assert (!(lane_entry_q && (clearing || walking)));
       assert (!(resolve_q && (clearing || walking || head_loaded)));
     end
   end
+`endif
 
   always_ff @(posedge core_clk) begin
     if (rst)

@@ -72,12 +72,30 @@ module oit_bank_queue
 
   assign {out_fragment, out_last, out_pixel, out_depth, out_rgba} = stored[read_pointer[INDEX_W-1:0]];
 
+  // Checks run in simulation only, and only after two cycles of reset, because a random
+  // start state means nothing before the reset has acted
+`ifndef SYNTHESIS
+  logic checks_armed;
+  logic reset_seen;
+
+  initial begin
+    checks_armed = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= rst;
+    if (rst && reset_seen)
+      checks_armed <= 1'b1;
+  end
+
   // The top's credits keep the queue from overflowing
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       assert (!(in_entry && write_pointer == {~read_pointer[INDEX_W], read_pointer[INDEX_W-1:0]}));
       assert (!(out_take && !out_entry));
     end
   end
+`endif
 
 endmodule

@@ -350,15 +350,32 @@ module oit_resolver
   localparam int FIRST_SLOT_LAST = 2 + SORT_WIDTH;
   localparam int LAST_SLOT_LAST = FIRST_SLOT_LAST + (TILE_PIXELS - 1) * STAGGER;
 
+  // Checks run in simulation only, and only after two cycles of reset, because a random
+  // start state means nothing before the reset has acted
+`ifndef SYNTHESIS
+  logic checks_armed;
+  logic reset_seen;
+
+  initial begin
+    checks_armed = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    reset_seen <= core_reset;
+    if (core_reset && reset_seen)
+      checks_armed <= 1'b1;
+  end
+
   assert property (@(posedge core_clk) PIXEL_LATENCY <= PIXEL_LATENCY_MAX);
 
-  assert property (@(posedge core_clk) disable iff (core_reset)
+  assert property (@(posedge core_clk) disable iff (core_reset || !checks_armed)
     $countones({sort_ret_valid[0], sort_ret_valid[1], sort_ret_valid[2], sort_ret_valid[3]}) <= 1);
 
   // Pixel n leaves PIXEL_LATENCY cycles after its slot end. The sequencer's count reads
   // 2 + W + n*W/4 in the last cycle of that slot, one cycle before the slot end.
   // verilator lint_off TICKCOUNT
-  assert property (@(posedge core_clk) disable iff (core_reset)
+  assert property (@(posedge core_clk) disable iff (core_reset || !checks_armed)
     pix_valid == $past(u_tile_seq.resolving
                        && (int'(u_tile_seq.count) >= FIRST_SLOT_LAST)
                        && (int'(u_tile_seq.count) <= LAST_SLOT_LAST)
@@ -368,5 +385,6 @@ module oit_resolver
   // The sequencer trusts sts_busy from its first cycle out of reset, while the banks
   // still show their reset values
   assert property (@(posedge core_clk) !$fell(core_reset) || (&bank_busy));
+`endif
 
 endmodule

@@ -125,8 +125,25 @@ module oit_sort
     pix_rgba <= pixel_rgba;
   end
 
+  // Checks run in simulation only, and only after two cycles of reset, because a random
+  // start state means nothing before the reset has acted
+`ifndef SYNTHESIS
+  logic checks_armed;
+  logic reset_seen;
+
+  initial begin
+    checks_armed = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    reset_seen <= rst;
+    if (rst && reset_seen)
+      checks_armed <= 1'b1;
+  end
+
   // Return buses take turns
-  assert property (@(posedge core_clk) disable iff (rst) $onehot0(ret_valid));
+  assert property (@(posedge core_clk) disable iff (rst || !checks_armed) $onehot0(ret_valid));
 
   // A list arrives as beats 0 to W/4-1 in consecutive cycles on one bus: every beat but the
   // last is followed by the next one, and any beat but 0 follows a beat that is not the last
@@ -136,12 +153,13 @@ module oit_sort
     assign beat_number = ret_data[b][RET_W-1 -: BEAT_W];
 
     for (genvar m = 0; m < BEATS - 1; m++) begin : g_next
-      assert property (@(posedge core_clk) disable iff (rst)
+      assert property (@(posedge core_clk) disable iff (rst || !checks_armed)
         !$past(ret_valid[b] && beat_number == BEAT_W'(m)) || (ret_valid[b] && beat_number == BEAT_W'(m + 1)));
     end
 
-    assert property (@(posedge core_clk) disable iff (rst)
+    assert property (@(posedge core_clk) disable iff (rst || !checks_armed)
       !ret_valid[b] || beat_number == '0 || $past(ret_valid[b] && beat_number != BEAT_W'(BEATS - 1)));
   end
+`endif
 
 endmodule
