@@ -13,8 +13,18 @@
     "rtl/oit_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "oit_resolver_tb",
     "files": [
@@ -38,29 +48,38 @@
       "tb/oit_resolver_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=hazard",
       "+test=limits",
       "+test=lane_error",
       "+test=ring",
       "+test=reset_alone",
-      "+test=reset_both",
-      "+test=reset_bridge",
+      "+test=reset_both +seed=4",
+      "+test=reset_bridge +seed=3",
       "+test=short_after_long"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/oit_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_256x34", "fakeram7_256x32"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x34",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/oit_bank/config.mk",
-    "sdc": ["flow/sdc/oit_bank.sdc"]
+    "sdc": [
+      "flow/sdc/oit_bank.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

@@ -11,8 +11,18 @@
     "rtl/oit_sort.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "oit_resolver_tb",
     "files": [
@@ -38,19 +48,22 @@
       "tb/oit_resolver_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_sort",
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=hazard",
       "+test=limits",
       "+test=lane_error",
       "+test=ring",
       "+test=reset_alone",
-      "+test=reset_both",
-      "+test=reset_bridge",
+      "+test=reset_both +seed=4",
+      "+test=reset_bridge +seed=3",
       "+test=short_after_long"
     ]
   },
@@ -60,7 +73,9 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/oit_sort/config.mk",
-    "sdc": ["flow/sdc/oit_sort.sdc"]
+    "sdc": [
+      "flow/sdc/oit_sort.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

@@ -65,3 +65,16 @@ reason = "no reset synchronizer in the partition, and the port is kept for a uni
 # Power: fed at the partition's own M6 supply pins, which is the default
 [power]
 mode = "func"
+
+# Memories of the banks around it in the top's bench
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
