@@ -416,17 +416,27 @@ The partitions stand in one row, west to east ``u_bank0``, ``u_bank1``, ``u_sort
 edge. M7 is vertical, so the top routes east-west only in the north and south strips.
 Banks 2 and 3 are mirrored about the y axis, so every bank's return pins face the sorter.
 
-.. list-table:: First outline
+.. list-table:: Outline from the first synthesis
    :header-rows: 1
 
    * - Item
-     - Estimate
+     - Size
+     - Derivation
    * - Bank core
-     - 112 x 112 um (2,620 um2 of cells and 3,190 um2 of macros at 46%)
+     - 102.6 x 102.6 um
+     - 1,490 um2 of cells with scan and 3,186 um2 of macros at 46%, near square
    * - Sort core
-     - about 77 x 112 um (4,190 um2 of cells at 50%, as tall as a bank)
+     - 95.6 x 133.4 um
+     - about 6,450 um2 of cells with scan at 50%, 1.4 times as tall as wide
    * - Die
-     - about 597 x 136 um
+     - 588.6 x 159.3 um
+     - four banks, the sorter, six 12 um channels and strips; the sorter sets the height
+
+The plan's first estimate had a 112 um bank and a sorter as tall as a bank. The first
+synthesis gave a smaller bank and a sorter half again as large as estimated, so at its
+required aspect the sorter is taller than a bank. The banks stand on the 12 um south
+strip, and the top's own logic (lane registers, sequencer and ring node) uses the wider
+area north of them.
 
 Utilization is standard cells (taps and fill excluded) plus macros over the core, on the
 placed netlist with scan, before the clock tree. The north strip carries quad lanes 1 to 3

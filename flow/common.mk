@@ -1,0 +1,52 @@
+# Settings shared by every level
+REPO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(REPO_ROOT)/flow
+
+export PLATFORM = asap7
+export NUM_CORES = 8
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+
+export SDC_FILE = $(FLOW_DIR)/sdc/$(DESIGN_NAME).sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Map at the slow corner, since that is where setup is signed off
+export CORNER = WC
+
+# LVT comes first because the first Vt gives the flops, ties and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The stock adder map (FAx1, HAxp5) and the synth-internal ABC pass gave slow
+# arithmetic at 1 GHz on this platform, so adders are left to ABC's speed script.
+# ABC_AREA = 1 was faster still but took SLVT past 32% of the cells.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# DFFHQx4 has no scan twin and the platform overwrites DONT_USE_CELLS, so the
+# Makefile passes the full list on make's command line.
+
+# Physical-only fakeram and fakeregfile views have no GDS
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Timing analysis at both corners, with the macros' views in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner serves only the partitions' timing views for sign-off at the top
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree and routing
+# Hold is repaired 20 ps past zero, because a partition's hold reads a few
+# picoseconds worse in flat timing across the levels than on its own.
+export HOLD_SLACK_MARGIN = 20

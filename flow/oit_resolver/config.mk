@@ -1,0 +1,33 @@
+# Resolver top
+export DESIGN_NAME = oit_resolver
+export DESIGN_NICKNAME = oit_resolver
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Synthesis
+# The partitions come in as their abstracts, taken after placement, and stay black boxes here
+BANK_VIEWS = $(REPO_ROOT)/build/flow/oit_bank/results/asap7/oit_bank/base
+SORT_VIEWS = $(REPO_ROOT)/build/flow/oit_sort/results/asap7/oit_sort/base
+export VERILOG_FILES = $(addprefix $(REPO_ROOT)/rtl/, \
+  oit_pkg.sv oit_resolver.sv oit_input.sv oit_tile_seq.sv oit_regs.sv oit_bridge_core.sv \
+  oit_ring_node.sv oit_return.sv oit_pixel_out.sv oit_reset_sync.sv oit_sync.sv oit_clock_gate.sv)
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/oit_bank.lef $(SORT_VIEWS)/oit_sort.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/oit_bank_slow.lib $(SORT_VIEWS)/oit_sort_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/oit_bank_fast.lib $(SORT_VIEWS)/oit_sort_fast.lib
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+# Five partitions in a row with channels and a strip along each die edge of
+# 12 um at most, the partitions standing on the south strip. place_macro puts
+# the blocks on tracks, which gives 4 x 104.76 + 97.74 + 6 x 11.952 and the
+# snapping in between, 588.6 um wide, and the sorter's 135.54 + 2 x 11.904 =
+# 159.348 um tall. The banks leave 42.7 um above them, where the quad lanes run.
+export DIE_AREA = 0 0 588.6 159.348
+export CORE_AREA = 1.08 1.08 587.52 158.268
+export FOOTPRINT_TCL = $(FLOW_DIR)/oit_resolver/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export SCAN_DOMAINS = core_clk {12} ring_clk {13}
+export SCAN_PARTITIONS = u_bank0 0 2 u_bank1 2 2 u_sort 4 4 u_bank2 8 2 u_bank3 10 2
+export SCAN_ASYNC_PORTS = core_rst_n ring_rst_n

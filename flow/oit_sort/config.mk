@@ -1,0 +1,26 @@
+# Sort partition
+export DESIGN_NAME = oit_sort
+export DESIGN_NICKNAME = oit_sort
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Synthesis
+export VERILOG_FILES = $(addprefix $(REPO_ROOT)/rtl/, \
+  oit_pkg.sv oit_sort.sv oit_sort_input.sv oit_bitonic.sv oit_compare_exchange.sv \
+  oit_blend.sv oit_over.sv oit_clock_gate.sv)
+
+# Flat, because kept modules hide the network's constant arrival positions
+# from optimization: the first synthesis with every module kept gave 61,600
+# cells, 7,300 um2 and 49% SLVT, and the flat one 46,100 cells, 5,770 um2 and 26%.
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+# 6,450 um2 of cells with scan at 50%, taller than wide at 1.4:1, gives a
+# 95.58 x 133.38 um core (1,770 sites by 494 rows). The die adds 1.08 um.
+export CORE_AREA = 1.08 1.08 96.66 134.46
+export DIE_AREA = 0 0 97.74 135.54
+export FOOTPRINT_TCL = $(FLOW_DIR)/oit_sort/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export SCAN_DOMAINS = core_clk {0 1 2 3}

@@ -1,0 +1,65 @@
+# Test command: model, bench, coverage and mutants at every level, the flow through
+# placement, the placed-design checks and signoff's early run on every level
+
+SIGNOFF_CI := build/ci
+LEVELS := oit_bank oit_sort oit_resolver
+
+.PHONY: test test-model test-function test-flow test-early test-targets
+
+test: test-model test-function test-flow test-early test-targets
+	@echo "$(words $(LEVELS)) levels: model, function, flow and early checks passed"
+
+test-model:
+	python3 -m unittest discover -s model -v 2>&1 | tail -n 3
+	python3 model/gen_cases.py --check
+
+# Lock, design, bench, coverage and mutants, the three levels side by side
+test-function:
+	@mkdir -p $(SIGNOFF_CI)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_CI)/function/$$level > $(SIGNOFF_CI)/function-$$level.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in $(LEVELS); do \
+	  grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(SIGNOFF_CI)/function-$$level.log; \
+	  grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_CI)/function-$$level.log || status=1; \
+	done; \
+	exit $$status
+
+# The flow through placement of every level, with the bank's placed-design checks
+test-flow:
+	$(MAKE) -j2 bank-place sort-place
+	$(MAKE) top-place
+	$(MAKE) flow-ci
+
+test-early: test-flow
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early build/flow/$$level/results/asap7/$$level/base/3_place.odb \
+	    --out $(SIGNOFF_CI)/early/$$level > $(SIGNOFF_CI)/early-$$level.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(SIGNOFF_CI)/early-$$level.log; \
+	  grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_CI)/early-$$level.log || status=1; \
+	done; \
+	exit $$status
+
+# Floorplan and scan targets of every placed level, and the check seen failing on a bad bank
+CHECK_TARGETS = openroad -python -no_init -exit scripts/check_targets.py
+
+test-targets: test-flow
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(CHECK_TARGETS) $$level build/flow/$$level/results/asap7/$$level/base/3_place.odb \
+	    build/flow/$$level/objects/asap7/$$level/base/vars.sh > $(SIGNOFF_CI)/targets-$$level.log 2>&1 || status=1; \
+	  grep -E '^  |^FAIL|^oit_' $(SIGNOFF_CI)/targets-$$level.log; \
+	done; \
+	openroad -python -no_init -exit tests/faults/bad_floorplan.py build/flow/oit_bank/results/asap7/oit_bank/base/3_place.odb \
+	  $(SIGNOFF_CI)/bad_bank.odb > $(SIGNOFF_CI)/bad_bank.log 2>&1 || status=1; \
+	if $(CHECK_TARGETS) oit_bank $(SIGNOFF_CI)/bad_bank.odb build/flow/oit_bank/objects/asap7/oit_bank/base/vars.sh \
+	    > $(SIGNOFF_CI)/targets-bad.log 2>&1; then \
+	  echo "FAIL the target check passed a bank with a turned macro, a moved pin and a cut chain"; status=1; \
+	else \
+	  echo "bad bank: the target check failed, as it must ($$(grep -c '^FAIL' $(SIGNOFF_CI)/targets-bad.log) failures)"; \
+	fi; \
+	exit $$status
