@@ -29,7 +29,7 @@ First review
      - Sort key {invalid, depth, position}; beat formation forces invalid positions to
        depth all ones and colour zero.
      - ``+test=short_after_long``; gate-level runs from random starts (``signoff`` gatesim)
-     - open
+     - bench passed; gatesim not run
    * - DR2
      - At width 8 a four-cycle stagger puts bank 2's slot on bank 0's and their beats
        collide at the sorter; half the pixels are lost.
@@ -37,38 +37,38 @@ First review
      - Bank ``b`` starts at ``T0 + b*W/4``; the tile time is written in ``W``.
      - Return-bus exclusivity assertions in ``oit_sort`` and ``oit_resolver``; one bench
        run at width 8, recorded in runs/
-     - open
+     - assertions passed in every run; width 8 not run
    * - DR3
      - A lane carrying pixels a, b, a stalls the third fragment one cycle; with 8 credits
        and a six-cycle loop a random burst reads 1,026 cycles on a correct design.
      - medium
      - Bubble costs stated; the rate burst repeats no pixel within three quads on a lane.
-     - ``FIGURE append_cycles`` of ``+test=workload``; ``+test=hazard``
-     - open
+     - ``FIGURE append_cycles`` of ``+test=workload`` (1,024); ``+test=hazard``
+     - passed
    * - DR4
      - A reset falls between edges in mid-burst; the registered ``quad_ready`` stays 1 to
        the next edge, where the sender retires a quad that the resetting skid buffer drops.
      - high
      - ``quad_ready``, ``pix_valid`` and ``ring_out_valid`` are ANDed with their domain's
        reset (now a clocked reset, see R2).
-     - ``+test=reset_core``, ``+test=reset_ring``
-     - open
+     - ``+test=reset_alone``
+     - passed
    * - DR5
      - A ring read has toggled its request when the core resets; clearing the ring half
        equalises the toggles and the node returns 0 as a good read, or never answers.
      - medium
      - The ring half ends an access pending at a core reset with the error response, then
        realigns the toggles.
-     - ``+test=reset_both`` (core reset in each cycle of a ring read and write)
-     - open
+     - ``+test=reset_bridge`` (core reset in each cycle of a ring read and write)
+     - passed
    * - DR6
      - A flop behind a clock gate whose enable is 0 during reset never sees its synchronous
        reset and keeps X or old values.
      - medium
      - ``oit_clock_gate`` ORs the clocked reset into its enable.
-     - Four-state Icarus run after reset; gatesim from random starts; ``+test=reset_core``
+     - Four-state Icarus run after reset; gatesim from random starts; ``+test=reset_alone``
        reads every status register after a reset in mid-append
-     - open
+     - bench passed; Icarus and gatesim not run
    * - DR7
      - Fed at one point per bump on a 50 um pitch, the top's grid drops 2.7% at 1.6 W/mm2,
        over its 2.0% share.
@@ -76,14 +76,14 @@ First review
      - Feed points under each 16 um pad; the split is 0.75% per partition and 2.25% at the
        top.
      - ``signoff`` ir at every level; the project's sum of partition and top drops
-     - open
+     - not run
    * - DR8
      - M6 and M8 are both horizontal, so top M8 straps land on partition M6 supply pins only
        about a third of the time.
      - high
      - M7 straps over every partition, joined to each M6 pin at the platform's cut pitch.
      - ``signoff`` grid and ir at the top; count of partition M6 pins reached by a via
-     - open
+     - not run
 
 Second review
 -------------
@@ -106,7 +106,7 @@ Second review
        one is pending is answered at once with the error response, and a bridge response
        waits in its register behind a forwarded frame.
      - ``+test=ring``
-     - open
+     - passed
    * - R2
      - A reset that asserts asynchronously drops ``quad_ready`` between edges, so the
        sender's flops can see a partial transition, and a ring reset can reach core flops
@@ -115,17 +115,17 @@ Second review
      - Every reset is resampled by two plain flops in each receiving domain, so it asserts
        and releases on clock edges. The bridge's toggle synchronizers have three flops so
        that a cross-domain clear arrives first.
-     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``; crossings in
+     - ``+test=reset_alone``, ``+test=reset_both``, ``+test=reset_bridge``; crossings in
        ``signoff``
-     - open
+     - bench passed; crossings not run on a final netlist
    * - R3
      - Premultiplied colour may exceed alpha. R = 200 over R = 100 at A = 0 gives 300,
        which an 8-bit adder returns as 44.
      - medium
      - Every channel saturates at 255 after every "over", in the group tree and the
        accumulator.
-     - ``+test=random`` and the reference model's saturation case
-     - open
+     - ``+test=random`` and ``+test=short_after_long``, which also runs the saturation case
+     - passed
    * - R4
      - Eight layers over a full tile drop 4,096 fragments, and a plain 12-bit drop count
        reads 0.
