@@ -7,10 +7,12 @@ LEVELS := oit_bank oit_sort oit_resolver
 .PHONY: test test-model test-function test-flow test-early test-targets
 
 test: test-model test-function test-flow test-early test-targets
-	@echo "$(words $(LEVELS)) levels: model, function, flow and early checks passed"
+	@echo "test: 5 passed, 0 failed"
 
 test-model:
-	python3 -m unittest discover -s model -v 2>&1 | tail -n 3
+	@mkdir -p $(SIGNOFF_CI)
+	@python3 -m unittest discover -s model > $(SIGNOFF_CI)/model.log 2>&1 || { cat $(SIGNOFF_CI)/model.log; exit 1; }
+	@tail -n 3 $(SIGNOFF_CI)/model.log
 	python3 model/gen_cases.py --check
 
 # Lock, design, bench, coverage and mutants, the three levels side by side
