@@ -37,7 +37,7 @@ First review
      - Bank ``b`` starts at ``T0 + b*W/4``; the tile time is written in ``W``.
      - Return-bus exclusivity assertions in ``oit_sort`` and ``oit_resolver``; one bench
        run at width 8, recorded in runs/
-     - assertions passed in every run; width 8 not run
+     - passed, at width 16 and in the width-8 run
    * - DR3
      - A lane carrying pixels a, b, a stalls the third fragment one cycle; with 8 credits
        and a six-cycle loop a random burst reads 1,026 cycles on a correct design.
