@@ -31,8 +31,14 @@ test-function:
 	exit $$status
 
 # The flow through placement of every level, with the bank's placed-design checks
+# The two partitions go side by side; the flow's own steps run one after another
 test-flow:
-	$(MAKE) -j2 bank-place sort-place
+	@mkdir -p $(SIGNOFF_CI)
+	@$(MAKE) bank-place > $(SIGNOFF_CI)/bank-place.log 2>&1 & bank=$$!; \
+	$(MAKE) sort-place > $(SIGNOFF_CI)/sort-place.log 2>&1; sort=$$?; \
+	wait $$bank; bank=$$?; \
+	tail -n 3 $(SIGNOFF_CI)/bank-place.log $(SIGNOFF_CI)/sort-place.log; \
+	test $$bank = 0 -a $$sort = 0
 	$(MAKE) top-place
 	$(MAKE) flow-ci
 
