@@ -17,9 +17,10 @@ export CORNER = WC
 # LVT comes first because the first Vt gives the flops, ties and clock buffers
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# The stock adder map (FAx1, HAxp5) and the synth-internal ABC pass gave slow
-# arithmetic at 1 GHz on this platform, so adders are left to ABC's speed script.
-# ABC_AREA = 1 was faster still but took SLVT past 32% of the cells.
+# Adders go to ABC's speed script, with no adder map and no ABC pass inside
+# synth. The sign-off tool's closing notes for ASAP7 record the stock map
+# (FAx1, HAxp5) 160 ps short on 8x8 multipliers at 800 ps, and ABC_AREA = 1
+# meeting timing only with 36% SLVT, past the 32% limit. Neither was rerun here.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 

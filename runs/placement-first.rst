@@ -65,22 +65,36 @@ wider than tall. The worst path is now two compare-exchange stages of the networ
 Top
 ---
 
-The top is placed on abstracts of the placed partitions. Its worst paths all end or start
-at a partition pin, for example ``scan_in[0]`` to ``u_bank0/scan_in[0]``, whose required
-time is 238 ps because the bank's view carries a clock tree path of 625 ps:
+The top is placed on abstracts of the placed partitions. Its worst paths start at the
+scan inputs and end at a partition's ``scan_in`` pin. The flow's SDC leaves ``scan_en``
+free so that shift paths get repaired too, so these paths are timed at 1 GHz here, and
+the partition's view makes them worse: it carries a clock tree path of 625 ps, so the
+required time at ``u_bank0/scan_in[0]`` is 238 ps.
 
 .. code-block:: text
 
+   Startpoint: scan_in[0] (input port clocked by core_clk)
+   Endpoint: u_bank0 (rising edge-triggered flip-flop clocked by core_clk)
+   400.00  400.00 v input external delay
+           649.80 v u_bank0/scan_in[0] (oit_bank)
    970.00 ^ u_bank0/core_clk (oit_bank)
   -624.77  345.23   macro clock tree delay
            238.18   data required time
-           649.80   data arrival time
+                               -411.62   slack (VIOLATED)
 
-Before the clock tree a partition's clock pin drives all its gates and flops through one
-unbuffered net of 443 fF, and the abstract records that as its insertion delay. The top's
-placed slack is therefore not a measure of its own paths. The fix is to write the views
-from the partitions after their clock trees (the next stage of the flow) and to balance
-the top's tree against their insertion delays. Until then the top's figure stands as open.
+Before the clock tree a partition's clock pin drives its gates and flops through one
+unbuffered net of 443 fF, and the abstract records that as its insertion delay. Without
+the scan ports the top's functional paths miss by 51.4 ps (TNS -70.3 ps). The worst is the
+clocked core reset from ``u_core_reset.resample_second_n`` across the die to
+``u_bank3/core_rst_n`` (-51.4 ps) and ``u_bank2/core_rst_n`` (-18.9 ps).
+
+The fixes are:
+
+- write the partitions' views after their clock trees (the next stage of the flow);
+- balance the top's tree against their insertion delays;
+- give the reset to the far banks a register stage near them.
+
+Until then the top's figure stands as open.
 
 Not checked
 -----------

@@ -29,8 +29,10 @@ Closed:
   allowed at placement).
 
 Open:
-- Placed timing of the top reads -402 ps, because the partitions' views are taken before
-  their clock trees and carry a 625 ps clock path ([runs/placement-first.rst](runs/placement-first.rst)).
+- Placed timing of the top reads -402 ps on scan inputs into the partitions, which are timed at
+  1 GHz in the flow against partition views taken before their clock trees (625 ps clock
+  path). Its functional paths miss by 51 ps, on the core reset to the far banks
+  ([runs/placement-first.rst](runs/placement-first.rst)).
 - Clock trees, routing, hold, GDS, power, IR drop, DRC and LVS have not been run at any
   level, and the full `signoff run` has not been made. The flat timing script, the scan
   shift simulation and the four-state Icarus run are not written yet.
