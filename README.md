@@ -84,6 +84,6 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, which CI runs: model tests, bench, coverage and mutants at each level, the bank through placement with its checks, and `signoff --early` |
+| `make test` | The test command, which CI runs (about 30 minutes on 15 cores): model tests, lock to mutants at each level, every level through placement, the bank's placed-design checks, `signoff --early` and the target check at every level |
 | `scripts/run_bench.sh` | Builds the testbench with Verilator and runs every run |
 | `make bank-place`, `make sort-place`, `make top-place` | The flow of one level through placement, restarting at the first stage whose inputs changed |
