@@ -9,14 +9,20 @@ BUILD := $(CURDIR)/build/flow
 # design's config, so the whole list goes on the flow's command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# The top stands on the partitions' views of one stage, each in a flow
+# variant of its own: 6_final for sign-off, 3_place for CI.
+PARTITION_VIEWS ?= 6_final
+variant = $(if $(filter oit_resolver,$(1)),$(PARTITION_VIEWS),base)
+
 # Eight threads a run, pinned so that runs repeat exactly
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  FLOW_VARIANT=$(call variant,$(1)) PARTITION_VIEWS=$(PARTITION_VIEWS) \
   NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-results = $(BUILD)/$(1)/results/asap7/$(1)/base
-stamps = $(BUILD)/$(1)/stamps
-vars = $(BUILD)/$(1)/objects/asap7/$(1)/base/vars.sh
+results = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))
+stamps = $(BUILD)/$(1)/stamps$(if $(filter oit_resolver,$(1)),/$(PARTITION_VIEWS))
+vars = $(BUILD)/$(1)/objects/asap7/$(1)/$(call variant,$(1))/vars.sh
 
 # A stage reruns when the content of its inputs, or the stage before it, has changed.
 # $(1) short name, $(2) level, $(3) stage, $(4) stage before, $(5) flow targets, $(6) result
@@ -40,6 +46,10 @@ define level
 $(call stage,$(1),$(2),synth,,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
 $(call stage,$(1),$(2),floorplan,synth,do-floorplan,2_floorplan.odb)
 $(call stage,$(1),$(2),place,floorplan,do-place,3_place.odb)
+$(call stage,$(1),$(2),cts,place,do-cts,4_cts.odb)
+$(call stage,$(1),$(2),grt,cts,do-5_1_grt,5_1_grt.odb)
+$(call stage,$(1),$(2),route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
+$(call stage,$(1),$(2),final,route,do-finish do-gds,6_final.gds)
 
 .PHONY: $(1)-cells $(1)-check $(1)-image
 $(1)-cells: $(1)-place
@@ -51,30 +61,45 @@ $(1)-check: $(1)-place
 
 $(1)-image: $(1)-place
 	scripts/flow/layout_image.sh $(2) $(call results,$(2))/3_place.odb $(BUILD)/$(2)/$(2)_place.png
+
+.PHONY: $(1)-final-image
+$(1)-final-image: $(1)-final
+	scripts/flow/layout_image.sh $(2) $(call results,$(2))/6_final.odb $(BUILD)/$(2)/$(2)_final.png
 endef
 
 $(eval $(call level,bank,oit_bank))
 $(eval $(call level,sort,oit_sort))
 $(eval $(call level,top,oit_resolver))
 
-# The top places the partitions from their abstracts. Each corner's timing
-# view is written in a session of its own, because with both corners loaded
-# the fast view takes the slow clock-to-output.
-top-synth: bank-abstract sort-abstract
+# Partition views for the top: the LEF abstract and a Liberty model a corner,
+# each corner written in a session of its own
+top-synth: bank-views-$(PARTITION_VIEWS) sort-views-$(PARTITION_VIEWS)
 
-.PHONY: bank-abstract sort-abstract
+.PHONY: bank-views-3_place bank-views-6_final sort-views-3_place sort-views-6_final
+bank-views-3_place: bank-place
+	scripts/flow/write_views.sh oit_bank 3_place $(BUILD)/oit_bank/views/3_place
+bank-views-6_final: bank-final
+	scripts/flow/write_views.sh oit_bank 6_final $(BUILD)/oit_bank/views/6_final
+sort-views-3_place: sort-place
+	scripts/flow/write_views.sh oit_sort 3_place $(BUILD)/oit_sort/views/3_place
+sort-views-6_final: sort-final
+	scripts/flow/write_views.sh oit_sort 6_final $(BUILD)/oit_sort/views/6_final
 
-# The abstract LEF has no SYMMETRY, and banks 2 and 3 stand mirrored at the top
-bank-abstract: bank-place
-	$(call orfs,oit_bank) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(call orfs,oit_bank) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
-	$(call orfs,oit_bank) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typ
-	grep -q SYMMETRY $(call results,oit_bank)/oit_bank.lef || \
-	  sed -i 's/^  CLASS BLOCK ;$$/&\n  SYMMETRY X Y ;/' $(call results,oit_bank)/oit_bank.lef
-sort-abstract: sort-place
-	$(call orfs,oit_sort) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(call orfs,oit_sort) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
-	$(call orfs,oit_sort) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typ
+# Sign-off: every level to GDS, the sign-off command at every level in both
+# modes, and the project's own checks. It runs for hours, and every check
+# runs even when an earlier one fails; the misses are listed in signoff/pending.
+.PHONY: signoff
+signoff: bank-final sort-final
+	@status=0; \
+	signoff run signoff/oit_bank.toml > $(BUILD)/signoff-oit_bank.log 2>&1 || status=1; \
+	signoff run signoff/oit_sort.toml > $(BUILD)/signoff-oit_sort.log 2>&1 || status=1; \
+	$(MAKE) top-final > $(BUILD)/top-final.log 2>&1 || status=1; \
+	signoff run signoff/oit_resolver.toml > $(BUILD)/signoff-oit_resolver.log 2>&1 || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check > $(BUILD)/$$check.log 2>&1 || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	tail -n 1 $(BUILD)/signoff-*.log; \
+	exit $$status
 
 # What CI runs after the bank's placement
 .PHONY: flow-ci

@@ -4,6 +4,9 @@
 SIGNOFF_CI := build/ci
 LEVELS := oit_bank oit_sort oit_resolver
 
+# CI places the top on the partitions' placed views, in a flow variant of its own
+variant = $$([ $$level = oit_resolver ] && echo 3_place || echo base)
+
 .PHONY: test test-model test-function test-flow test-early test-targets
 
 test: test-model test-function test-flow test-early test-targets
@@ -39,13 +42,13 @@ test-flow:
 	wait $$bank; bank=$$?; \
 	tail -n 3 $(SIGNOFF_CI)/bank-place.log $(SIGNOFF_CI)/sort-place.log; \
 	test $$bank = 0 -a $$sort = 0
-	$(MAKE) top-place
+	$(MAKE) top-place PARTITION_VIEWS=3_place
 	$(MAKE) flow-ci
 
 test-early: test-flow
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --early build/flow/$$level/results/asap7/$$level/base/3_place.odb \
+	  signoff run signoff/$$level.toml --early build/flow/$$level/results/asap7/$$level/$(variant)/3_place.odb $$([ $$level = oit_resolver ] && echo -D views=3_place) \
 	    --out $(SIGNOFF_CI)/early/$$level > $(SIGNOFF_CI)/early-$$level.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(SIGNOFF_CI)/early-$$level.log; \
 	  grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_CI)/early-$$level.log || status=1; \
@@ -58,8 +61,8 @@ CHECK_TARGETS = openroad -python -no_init -exit scripts/check_targets.py
 test-targets: test-flow
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(CHECK_TARGETS) $$level build/flow/$$level/results/asap7/$$level/base/3_place.odb \
-	    build/flow/$$level/objects/asap7/$$level/base/vars.sh > $(SIGNOFF_CI)/targets-$$level.log 2>&1 || status=1; \
+	  $(CHECK_TARGETS) $$level build/flow/$$level/results/asap7/$$level/$(variant)/3_place.odb \
+	    build/flow/$$level/objects/asap7/$$level/$(variant)/vars.sh > $(SIGNOFF_CI)/targets-$$level.log 2>&1 || status=1; \
 	  grep -E '^  |^FAIL|^oit_' $(SIGNOFF_CI)/targets-$$level.log; \
 	done; \
 	openroad -python -no_init -exit tests/faults/bad_floorplan.py build/flow/oit_bank/results/asap7/oit_bank/base/3_place.odb \

@@ -47,7 +47,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The typical corner serves only the partitions' timing views for sign-off at the top
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Clock tree and routing
-# Hold is repaired 20 ps past zero, because a partition's hold reads a few
-# picoseconds worse in flat timing across the levels than on its own.
-export HOLD_SLACK_MARGIN = 20
+# Clock tree
+# Timing is repaired in the hook, after the constraints are read again with
+# the tree in place, because the port delays count from its mean arrival.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export OIT_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Hold is repaired to zero. With a 10 ps margin the repair met zero with 300
+# buffers on the bank and then spent its whole buffer allowance on one input
+# that stayed at 3.6 ps, and stopped (RSZ-0060). Flat timing across the
+# levels shows what a partition's hold loses at the top.
+export HOLD_SLACK_MARGIN = 0

@@ -2,15 +2,17 @@
 include = "signoff/oit_resolver.limits.toml"
 design = "designs/oit_resolver.json"
 
+# The top is built in a flow variant named after the stage of the partition
+# views it stands on: 6_final for sign-off, 3_place in CI (-D views=3_place).
 [vars]
-results = "build/flow/oit_resolver/results/asap7/oit_resolver/base"
+views = "6_final"
 bank = "build/flow/oit_bank/results/asap7/oit_bank/base"
 sort = "build/flow/oit_sort/results/asap7/oit_sort/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+synth = "build/flow/oit_resolver/results/asap7/oit_resolver/$views/1_2_yosys.v"
+odb = "build/flow/oit_resolver/results/asap7/oit_resolver/$views/6_final.odb"
+gds = "build/flow/oit_resolver/results/asap7/oit_resolver/$views/6_final.gds"
 
 # Modes
 [[mode]]
@@ -83,15 +85,15 @@ reason = "the flow swaps in scan flops and stitches the chains after the floorpl
 # Partitions
 [[macro]]
 name = "oit_bank"
-lef = "$bank/oit_bank.lef"
+lef = "build/flow/oit_bank/views/$views/oit_bank.lef"
 gds = "$bank/6_final.gds"
-lib = { slow = "$bank/oit_bank_slow.lib", typical = "$bank/oit_bank_typ.lib", fast = "$bank/oit_bank_fast.lib" }
+lib = { slow = "build/flow/oit_bank/views/$views/oit_bank_slow.lib", typical = "build/flow/oit_bank/views/$views/oit_bank_typ.lib", fast = "build/flow/oit_bank/views/$views/oit_bank_fast.lib" }
 
 [[macro]]
 name = "oit_sort"
-lef = "$sort/oit_sort.lef"
+lef = "build/flow/oit_sort/views/$views/oit_sort.lef"
 gds = "$sort/6_final.gds"
-lib = { slow = "$sort/oit_sort_slow.lib", typical = "$sort/oit_sort_typ.lib", fast = "$sort/oit_sort_fast.lib" }
+lib = { slow = "build/flow/oit_sort/views/$views/oit_sort_slow.lib", typical = "build/flow/oit_sort/views/$views/oit_sort_typ.lib", fast = "build/flow/oit_sort/views/$views/oit_sort_fast.lib" }
 
 # Memories inside the banks
 [[macro]]

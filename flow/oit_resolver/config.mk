@@ -4,9 +4,11 @@ export DESIGN_NICKNAME = oit_resolver
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Synthesis
-# The partitions come in as their abstracts, taken after placement, and stay black boxes here
-BANK_VIEWS = $(REPO_ROOT)/build/flow/oit_bank/results/asap7/oit_bank/base
-SORT_VIEWS = $(REPO_ROOT)/build/flow/oit_sort/results/asap7/oit_sort/base
+# The partitions come in as their abstracts and timing views and stay black
+# boxes here. PARTITION_VIEWS names the stage they were written from.
+PARTITION_VIEWS ?= 6_final
+BANK_VIEWS = $(REPO_ROOT)/build/flow/oit_bank/views/$(PARTITION_VIEWS)
+SORT_VIEWS = $(REPO_ROOT)/build/flow/oit_sort/views/$(PARTITION_VIEWS)
 export VERILOG_FILES = $(addprefix $(REPO_ROOT)/rtl/, \
   oit_pkg.sv oit_resolver.sv oit_input.sv oit_tile_seq.sv oit_regs.sv oit_bridge_core.sv \
   oit_ring_node.sv oit_return.sv oit_pixel_out.sv oit_reset_sync.sv oit_sync.sv oit_clock_gate.sv)
@@ -31,3 +33,6 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_DOMAINS = core_clk {12} ring_clk {13}
 export SCAN_PARTITIONS = u_bank0 0 2 u_bank1 2 2 u_sort 4 4 u_bank2 8 2 u_bank3 10 2
 export SCAN_ASYNC_PORTS = core_rst_n ring_rst_n
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_layer_rc.tcl

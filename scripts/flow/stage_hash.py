@@ -18,6 +18,9 @@ PROJECT_STAGES = {
     "SCAN_DOMAINS": ["place"],
     "SCAN_PARTITIONS": ["place"],
     "SCAN_ASYNC_PORTS": ["place"],
+    "OIT_SDC": ["cts"],
+    # The floorplan's repair is setup only, so the hold margin acts from the clock tree on
+    "HOLD_SLACK_MARGIN": ["cts", "grt"],
 }
 
 # Build locations and file listings of the results folder change with every run

@@ -1,0 +1,123 @@
+# After the clock tree: SRAM clock pins onto the register tree, then timing repair
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# The constraints again, now with the tree in place. Port delays then count
+# from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+source $::env(OIT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Whether a clock net reaches its port through buffers alone, with no clock gate
+proc ungated {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver == ""} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Ungated buffers of the tree, with their arrival at the slow corner
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver == "" || ![string match BUF* [[$driver getMaster] getName]] || ![ungated $net]} {
+    continue
+  }
+  set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+  lappend taps [list $driver $net $arrival]
+}
+if {[llength $::sram_clock_pins] > 0 && [llength $taps] == 0} {
+  utl::error FLW 931 "no ungated buffer found in the clock tree"
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the tree
+# buffer whose arrival, with the new buffer and its wire, comes nearest to
+# 10 ps before the registers' mean. That keeps the SRAM inputs' hold repair
+# short, and costs their setup paths as little. Joined straight to the
+# nearest leaf, the long wire to the 25 fF pin put some SRAMs 60 ps after
+# the registers, and hold repair ran out of buffers on their inputs.
+set target [expr {[mean_clock_arrival core_clk slow] - 10.0}]
+set buffer_delay 25.0
+set wire_delay_per_um 0.5
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  set best ""
+  foreach tap $taps {
+    lassign $tap driver net arrival
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+    set estimate [expr {$arrival + $buffer_delay + $wire_delay_per_um * $distance}]
+    set miss [expr {abs($estimate - $target)}]
+    if {$best == "" || $miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+      set best_estimate $estimate
+    }
+  }
+
+  set name [string map {/ _ . _ [ _ ] _ \\ {}} "clkbuf_sram_${inst_name}_${pin_name}"]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Beside the pin, outside the macro edge that carries it
+  set box [$macro getBBox]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set x [expr {[$box xMin] - [$buffer_master getWidth] - 2 * $units}]
+  } else {
+    set x [expr {[$box xMax] + 2 * $units}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 932 [format "%s/%s fed from %s, estimated %.0f ps against %.0f" $inst_name $pin_name \
+    [$best getName] $best_estimate $target]
+}
+
+detailed_placement
+estimate_parasitics -placement
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+  utl::info FLW 933 [format "%s/%s clocked at %.0f ps, registers' mean %.0f ps" $inst_name $pin_name \
+    $arrival [mean_clock_arrival core_clk slow]]
+}
+
+# Setup and hold repair
+# The platform bars every xp cell, the hold delay cells among them. Scan
+# paths from one flop to the next need one delay each, and with buffers
+# alone hold repair ran out of its buffer allowance.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_metrics 4 "cts repair" true false
+
+global_connect
