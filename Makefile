@@ -105,4 +105,4 @@ signoff: bank-final sort-final
 .PHONY: flow-ci
 flow-ci: bank-check bank-cells
 
-include test.mk
+include test.mk checks.mk flat.mk

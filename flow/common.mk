@@ -61,3 +61,6 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # that stayed at 3.6 ps, and stopped (RSZ-0060). Flat timing across the
 # levels shows what a partition's hold loses at the top.
 export HOLD_SLACK_MARGIN = 0
+
+# Routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_eco.tcl

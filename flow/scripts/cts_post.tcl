@@ -79,9 +79,9 @@ foreach entry $::sram_clock_pins {
     }
   }
 
-  set name [string map {/ _ . _ [ _ ] _ \\ {}} "clkbuf_sram_${inst_name}_${pin_name}"]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block $name]
+  set name [string map {/ _ . _ [ _ ] _ \\ {}} "${inst_name}_${pin_name}"]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$name"]
+  set net [odb::dbNet_create $block "clknet_sram_$name"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net

@@ -1,5 +1,48 @@
 # Clock tree preparation
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Scan ports get a buffer each, as the flow gave every other port, because
+# the chains were stitched after the flow buffered its ports. The buffer
+# stands at the pin, and hold repair can then add delay behind it.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]] || [$bterm getName] eq "scan_en"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net == "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
+  set inner [odb::dbNet_create $block "port_net_$name"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    # The port keeps its net, whose name the netlist gives to the port
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+utl::info FLW 934 "$buffered scan ports buffered"
 
 # Clock wires are estimated on M5, where the tree is routed. The platform's
 # default of 51 ohm/um is more than twice that layer's resistance.

@@ -1,0 +1,62 @@
+# Hold repair on the routed design, from extracted parasitics
+# Repair before routing works from global routing's estimates, and the
+# routed bank came out with 26 hold misses at the fast corner, the worst
+# by 8 ps. Here they are repaired on the extracted design, and the nets
+# that the repair touched are routed again. The 3 ps margin covers the
+# change that the new routing brings: repaired to zero, the bank read
+# -0.8 ps after it.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+write_spef $spef
+read_spef $spef
+
+set ::clock_tree_built 1
+source $::env(OIT_SDC)
+set_propagated_clock [all_clocks]
+
+set hold [sta::worst_slack_cmd min]
+utl::info FLW 940 [format "routed hold slack %.1f ps" [expr {$hold * 1e12}]]
+if {$hold < 0} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 3 -verbose
+  detailed_placement
+  check_placement
+
+  # Nets of every new or moved cell lose their wires and are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 941 "[dict size $touched] nets routed again after hold repair"
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  utl::info FLW 942 [format "hold slack after repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+file delete $spef
