@@ -85,6 +85,9 @@ sort-views-3_place: sort-place
 sort-views-6_final: sort-final
 	scripts/flow/write_views.sh oit_sort 6_final $(BUILD)/oit_sort/views/6_final
 
+# The project's own checks, beside the sign-off command
+OWN_CHECKS := scan-shift four-state flat-timing targets-final clock-report ir-sum
+
 # Sign-off: every level to GDS, the sign-off command at every level in both
 # modes, and the project's own checks. It runs for hours, and every check
 # runs even when an earlier one fails; the misses are listed in signoff/pending.
@@ -105,4 +108,4 @@ signoff: bank-final sort-final
 .PHONY: flow-ci
 flow-ci: bank-check bank-cells
 
-include test.mk checks.mk flat.mk
+include test.mk checks.mk flat.mk targets.mk

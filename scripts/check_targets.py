@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed level that signoff does not measure.
+# Floorplan, scan, cell and wiring targets of a level that signoff does not measure.
 # Run as: openroad -python -no_init -exit scripts/check_targets.py LEVEL ODB VARS
 import re
 import sys
@@ -10,6 +10,17 @@ LIMITS = {
     "oit_sort": {"utilization": (47.0, 53.0), "aspect": (1.30, 1.50), "top_layer": "M6", "chains": {"core_clk": [0, 1, 2, 3]}},
     "oit_resolver": {"utilization": None, "aspect": None, "top_layer": "M7", "chains": {"core_clk": [12], "ring_clk": [13]}, "through": list(range(12))},
 }
+
+# Supply grid layers of the power plan, and where a partition's supply pins stand
+SUPPLY_LAYERS = {
+    "oit_bank": ["M1", "M2", "M5", "M6"],
+    "oit_sort": ["M1", "M2", "M5", "M6"],
+    "oit_resolver": ["M1", "M2", "M5", "M6", "M7", "M8", "M9"],
+}
+SUPPLY_PIN_LAYER = {"oit_bank": "M6", "oit_sort": "M6"}
+SUPPLY = ("POWER", "GROUND")
+SLVT_MAX_PCT = 32.0
+VT_SUFFIX = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 
 # Pin sides, by name prefix; the first match decides
 SIDES = {
@@ -43,7 +54,8 @@ um = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 core = block.getCoreArea()
 settings = dict(re.findall(r'^export (\w+)="?(.*?)"?$', open(vars_path).read(), re.M))
-print(f"{level}: {odb_path}")
+routed = any(net.getWire() is not None for net in block.getNets() if net.getSigType() not in SUPPLY)
+print(f"{level}: {odb_path} ({'routed' if routed else 'placed'})")
 
 # Utilization and aspect of the core
 core_area = core.dx() * core.dy() / um / um
@@ -55,7 +67,11 @@ macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for 
 utilization = 100.0 * (cell_area + macro_area) / core_area
 aspect = core.dy() / core.dx()
 report("utilization", f"{utilization:.1f}% ({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros, core {core.dx() / um:.2f} x {core.dy() / um:.2f} um)")
-if limits["utilization"] and not limits["utilization"][0] <= utilization <= limits["utilization"][1]:
+
+# Utilization is defined before the clock tree, so a routed database only reports it
+if routed:
+    report("", "utilization is judged on the placed database only")
+elif limits["utilization"] and not limits["utilization"][0] <= utilization <= limits["utilization"][1]:
     fail("utilization", f"{utilization:.1f}% outside {limits['utilization']}")
 report("aspect", f"{aspect:.2f} (height over width)")
 if limits["aspect"] and not limits["aspect"][0] <= aspect <= limits["aspect"][1]:
@@ -233,7 +249,148 @@ if missing:
     fail("scan", f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[0]}")
 report("scan", f"{len(scan_flops)} scan flops, chains {' '.join(f'{chain}:{count}' for chain, count in sorted(lengths.items()))}")
 
+
+def vt_of(master):
+    match = re.search(r"_ASAP7_75t_(L|R|SL)$", master.getName())
+    return VT_SUFFIX[match.group(1)] if match else None
+
+
+def wire_shapes(wire):
+    """The layers of a net's wire segments, and the bottom and top layers of its vias."""
+    segments, vias = set(), set()
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            if shape.shape.isVia():
+                via = shape.shape.getTechVia() or shape.shape.getVia()
+                vias.add((via.getBottomLayer().getName(), via.getTopLayer().getName()))
+            else:
+                segments.add(shape.shape.getTechLayer().getName())
+    return segments, vias
+
+
+def overlap(one, other):
+    return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+
+
+def level_of(name):
+    return layers.index(name) if name in layers else -1
+
+
+if routed:
+    # Vt share of the logic cells, clock tree and repair buffers included, taps and fill not
+    counted = [inst for inst in cells if (inst.getMaster().getType() == "CORE" or inst.getMaster().getType().startswith("CORE_TIE"))
+               and not re.match(r"(TAPCELL|FILLER|DECAP)", inst.getMaster().getName())]
+    flavors = {name: 0 for name in VT_SUFFIX.values()}
+    unknown = sorted({inst.getMaster().getName() for inst in counted if vt_of(inst.getMaster()) is None})
+    for inst in counted:
+        if vt_of(inst.getMaster()):
+            flavors[vt_of(inst.getMaster())] += 1
+    if unknown:
+        fail("slvt", f"cells of no known Vt: {' '.join(unknown[:5])}")
+    if not counted:
+        fail("slvt", "no logic cells found")
+    share = 100.0 * flavors["SLVT"] / max(1, len(counted))
+    report("slvt", f"{share:.1f}% of {len(counted)} logic cells (LVT {flavors['LVT']}, RVT {flavors['RVT']}, SLVT {flavors['SLVT']})")
+    if share > SLVT_MAX_PCT:
+        fail("slvt", f"{share:.1f}% of the logic cells are SLVT, above {SLVT_MAX_PCT:.0f}%")
+
+    # Signal wires from M2 up to the level's top layer; a via may reach down to M1 pins
+    lowest, highest = level_of("M2"), level_of(limits["top_layer"])
+    signal_nets = wired = 0
+    used = set()
+    for net in block.getNets():
+        if net.getSigType() in SUPPLY:
+            continue
+        signal_nets += 1
+        segments, vias = set(), set()
+        if net.getWire() is not None:
+            wired += 1
+            segments, vias = wire_shapes(net.getWire())
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    vias.add((via.getBottomLayer().getName(), via.getTopLayer().getName()))
+                else:
+                    segments.add(box.getTechLayer().getName())
+        used |= segments
+        wrong = sorted(name for name in segments if not lowest <= level_of(name) <= highest)
+        wrong += sorted(f"{bottom}-{top} via" for bottom, top in vias if level_of(top) > highest)
+        if wrong:
+            fail("wires", f"{net.getName()} has wires on {' '.join(wrong)}, outside M2 to {limits['top_layer']}")
+    report("wires", f"{wired} of {signal_nets} signal nets routed, on {' '.join(sorted(used, key=level_of))}")
+
+    # Supply wires on the plan's layers; via stacks and their fill patches may pass the layers between
+    plan = SUPPLY_LAYERS[level]
+    span = (level_of(plan[0]), level_of(plan[-1]))
+    supply_used = set()
+    for net in block.getNets():
+        if net.getSigType() not in SUPPLY:
+            continue
+        wrong = set()
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    if not (span[0] <= level_of(via.getBottomLayer().getName()) and level_of(via.getTopLayer().getName()) <= span[1]):
+                        wrong.add(f"{via.getBottomLayer().getName()}-{via.getTopLayer().getName()} via")
+                    continue
+                name = box.getTechLayer().getName()
+                if box.getWireShapeType() == "DRCFILL":
+                    if not span[0] <= level_of(name) <= span[1]:
+                        wrong.add(f"{name} patch")
+                    continue
+                supply_used.add(name)
+                if name not in plan:
+                    wrong.add(name)
+        if net.getWire() is not None:
+            segments, vias = wire_shapes(net.getWire())
+            wrong |= {name for name in segments if name not in plan}
+        if wrong:
+            fail("supply", f"{net.getName()} has supply wires on {' '.join(sorted(wrong))}, not only {' '.join(plan)}")
+        if level in SUPPLY_PIN_LAYER:
+            for bterm in net.getBTerms():
+                for pin in bterm.getBPins():
+                    for box in pin.getBoxes():
+                        if box.getTechLayer().getName() != SUPPLY_PIN_LAYER[level]:
+                            fail("supply", f"{bterm.getName()} has a pin on {box.getTechLayer().getName()}, not {SUPPLY_PIN_LAYER[level]}")
+    report("supply", f"straps and rails on {' '.join(sorted(supply_used, key=level_of))}")
+
+    # Partition M6 supply pins joined to the top's M7 straps
+    if level == "oit_resolver":
+        joins = {}
+        for net in block.getNets():
+            if net.getSigType() not in SUPPLY:
+                continue
+            joins[net.getName()] = []
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    via = box.isVia() and (box.getTechVia() or box.getBlockVia())
+                    if via and (via.getBottomLayer().getName(), via.getTopLayer().getName()) == ("M6", "M7"):
+                        joins[net.getName()].append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        pins = reached = landed = 0
+        counts = []
+        for inst in partitions:
+            rails = []
+            for iterm in sorted((iterm for iterm in inst.getITerms() if iterm.getSigType() in SUPPLY), key=lambda iterm: iterm.getMTerm().getName()):
+                vias = joins.get(iterm.getNet().getName(), []) if iterm.getNet() else []
+                straps = [(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()) for layer, rect in iterm.getGeometries() if layer.getName() == "M6"]
+                hits = [sum(overlap(strap, via) for via in vias) for strap in straps]
+                joined = sum(1 for count in hits if count)
+                pins, reached, landed = pins + len(straps), reached + joined, landed + sum(hits)
+                rails.append(f"{iterm.getMTerm().getName()} {joined}/{len(straps)}")
+                if not straps or joined < len(straps):
+                    fail("vias", f"{joined} of the {len(straps)} M6 {iterm.getMTerm().getName()} pins of {inst.getName()} take an M7 via")
+            counts.append(f"{inst.getName()} {' '.join(rails)}")
+        report("vias", f"{reached} of {pins} partition M6 supply pins take an M7 via, {landed} vias on them")
+        report("", ", ".join(counts))
+
 for line in failures:
     print(f"FAIL {line}")
-print(f"{level}: {'FAIL' if failures else 'PASS'} floorplan and scan targets, {len(failures)} failures")
+targets = "floorplan, scan, cell and wiring targets" if routed else "floorplan and scan targets"
+print(f"{level}: {'FAIL' if failures else 'PASS'} {targets}, {len(failures)} failures")
 sys.exit(1 if failures else 0)
