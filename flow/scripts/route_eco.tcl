@@ -5,11 +5,25 @@
 # that the repair touched are routed again. The 3 ps margin covers the
 # change that the new routing brings: repaired to zero, the bank read
 # -0.8 ps after it.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction runs on a copy in a session of its own, because extract_parasitics
+# drops the router's patches from the database it works on. Done in this
+# session, the second routing left 900 corner-spacing errors and three wires
+# that never reached the GDS.
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-write_spef $spef
-read_spef $spef
+set copy $::env(RESULTS_DIR)/5_2_route_eco.odb
+set script $::env(RESULTS_DIR)/5_2_route_eco.tcl
+proc extract_copy {copy script spef} {
+  write_db $copy
+  set handle [open $script w]
+  puts $handle "read_db $copy"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $handle "write_spef $spef"
+  close $handle
+  exec openroad -no_init -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+  read_spef $spef
+}
+extract_copy $copy $script $spef
 
 set ::clock_tree_built 1
 source $::env(OIT_SDC)
@@ -54,9 +68,7 @@ if {$hold < 0} {
   global_route -end_incremental
   detailed_route {*}$::all_args
 
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  extract_copy $copy $script $spef
   utl::info FLW 942 [format "hold slack after repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
-file delete $spef
+file delete $spef $copy $script
