@@ -5,3 +5,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-22-place-2,34ea06a,oit_sort,placement,-3.6,-58.4,,,,6522,12748,49313,95.6 x 133.4 um at 1.4:1; setup repair after placement; SLVT 20.1%
 2026-12-22-place-2,34ea06a,oit_resolver,placement,-402.3,-3885.7,,,,1000,92153,5996,partitions by pre-tree abstracts whose clock tree path reads 625 ps; see placement-first.rst
 2026-12-22-width8,bbee68b,oit_resolver,bench,,,,,,,,,bench at SORT_WIDTH 8: 10 runs passed, tile_cycles 2083; see width-8-bench.rst
+2026-12-23-cts-1,2abb878,oit_bank,clock tree,,,,,,,,,SRAMs on the nearest leaf; hold repair stopped at 1953 buffers (RSZ-0060); see bank-clock-tree.rst
+2026-12-23-cts-2,2abb878,oit_bank,clock tree,,,,,,,,,own SRAM clock buffers and a 10 ps hold margin; stopped at 1955 buffers (RSZ-0060); see bank-clock-tree.rst
+2026-12-23-route-1,1717bb3,oit_bank,signoff,44.0,0.0,-15.0,0,0,1627,10527,,first routed bank: SRAM buffer and net of one name; scan ports unbuffered; see bank-clock-tree.rst
+2026-12-23-route-2,770112e,oit_bank,signoff,47.0,0.0,-3.5,0,0,1627,10527,,scan output buffer made a loop through scan_out[0]; gatesim and equivalence failed
+2026-12-23-route-3,770112e,oit_bank,signoff,,,0.3,0,900,1666,10527,,hold repair after routing with extraction in the routing session: corner-spacing errors and three wires missing from the GDS
+2026-12-23-route-4,4aaf7fd,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,SIGNOFF PASS; IR 0.53%; skew 54 ps; power 58.1 mW

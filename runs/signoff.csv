@@ -1,0 +1,15 @@
+name,figure,value
+oit_bank,bench_append_cycles,1024
+oit_bank,bench_tile_cycles,4143
+oit_bank,cell_area_um2,1666.28
+oit_bank,core_area_um2,10526.8
+oit_bank,die_area_um2,10974.7
+oit_bank,excepted_endpoints,0
+oit_bank,exceptions,4
+oit_bank,hold_slack_ns,0.000276
+oit_bank,period_ns,1
+oit_bank,power_mw,58.0657
+oit_bank,setup_slack_ns,0.049951
+oit_bank,synth_cells,6864
+oit_bank,timed_endpoints,13120
+oit_bank,wire_length_um,68882.8
