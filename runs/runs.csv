@@ -9,5 +9,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-23-cts-2,2abb878,oit_bank,clock tree,,,,,,,,,own SRAM clock buffers and a 10 ps hold margin; stopped at 1955 buffers (RSZ-0060); see bank-clock-tree.rst
 2026-12-23-route-1,1717bb3,oit_bank,signoff,44.0,0.0,-15.0,0,0,1627,10527,,first routed bank: SRAM buffer and net of one name; scan ports unbuffered; see bank-clock-tree.rst
 2026-12-23-route-2,770112e,oit_bank,signoff,47.0,0.0,-3.5,0,0,1627,10527,,scan output buffer made a loop through scan_out[0]; gatesim and equivalence failed
-2026-12-23-route-3,770112e,oit_bank,signoff,,,0.3,0,900,1666,10527,,hold repair after routing with extraction in the routing session: corner-spacing errors and three wires missing from the GDS
+2026-12-23-route-3,770112e,oit_bank,signoff,,,0.3,0,642,1666,10527,,hold repair after routing with extraction in the routing session: corner-spacing errors and three wires missing from the GDS
 2026-12-23-route-4,4aaf7fd,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,SIGNOFF PASS; IR 0.53%; skew 54 ps; power 58.1 mW

@@ -7,7 +7,7 @@
 # -0.8 ps after it.
 # Extraction runs on a copy in a session of its own, because extract_parasitics
 # drops the router's patches from the database it works on. Done in this
-# session, the second routing left 900 corner-spacing errors and three wires
+# session, the second routing left 642 corner-spacing errors on M2 to M4 and three wires
 # that never reached the GDS.
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 set copy $::env(RESULTS_DIR)/5_2_route_eco.odb
