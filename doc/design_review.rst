@@ -68,7 +68,8 @@ First review
      - ``oit_clock_gate`` ORs the clocked reset into its enable.
      - Four-state Icarus run after reset; gatesim from random starts; ``+test=reset_alone``
        reads every status register after a reset in mid-append
-     - bench passed; Icarus and gatesim not run
+     - bench passed; four-state run passed (``make four-state``); gatesim from random
+       starts passed at the bank and the sorter
    * - DR7
      - Fed at one point per bump on a 50 um pitch, the top's grid drops 2.7% at 1.6 W/mm2,
        over its 2.0% share.
@@ -76,14 +77,17 @@ First review
      - Feed points under each 16 um pad; the split is 0.75% per partition and 2.25% at the
        top.
      - ``signoff`` ir at every level; the project's sum of partition and top drops
-     - not run
+       (``make ir-sum``)
+     - partitions run: bank 0.53%, sorter 0.12%; top and sum not run yet
    * - DR8
      - M6 and M8 are both horizontal, so top M8 straps land on partition M6 supply pins only
        about a third of the time.
      - high
      - M7 straps over every partition, joined to each M6 pin at the platform's cut pitch.
      - ``signoff`` grid and ir at the top; count of partition M6 pins reached by a via
-     - not run
+       (``make targets-final``)
+     - via count on the placed top: all 202 partition M6 supply pins take an M7 via;
+       routed top not run yet
 
 Second review
 -------------

@@ -6,7 +6,7 @@ lists in four bank partitions (36 SRAM macros in all), and in the resolve phase 
 pixel's list by depth in a 16-input bitonic network and blends it front to back into one
 RGBA8 pixel. It is built in ASAP7 for a 1.0 GHz core clock with OpenROAD-flow-scripts.
 
-![Placed top level with its five partitions](runs/images/oit_resolver_place.png)
+![Routed bank partition: pool macros along the south edge, heads macro on the east](runs/images/oit_bank_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), and the review findings with
@@ -14,28 +14,38 @@ their tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL, the testbench, the reference model and the flow through placement are in place
-at full size: four banks with 36 SRAM macros, the 16-input sorter and the top. Nothing is
-routed yet, so no level is signed off. The figures below come from commit 34ea06a (flow,
-placement) and commit b6418b8 (RTL, bench, coverage and mutants; the RTL is unchanged
-since). `make test` runs every check listed as closed here.
+Every level has been taken through the clock tree and routing at full size: four banks
+with 36 SRAM macros, the 16-input sorter and the top. The bank partition is signed off
+(SIGNOFF PASS, flow of commit 4aaf7fd). The sorter is routed to GDS and fails on setup
+by 16 ps, on hold at one scan input and on clock slew at 13 pins. The top was in detailed
+routing at this landing and has no sign-off run yet. The design as a whole is therefore
+not signed off. Figures below come from commit 4aaf7fd (flow, routing, sign-off of the
+partitions) and commit b6418b8 (RTL, bench, coverage and mutants; the RTL is unchanged
+since). `make test` runs the checks that CI makes (see Commands).
 
 Closed:
-- `signoff` lock, design, bench, coverage and mutants at the bank, the sorter and the top.
-- `signoff --early` (constraints, exceptions, taps) at every level on its placed database.
-- Floorplan and scan targets at every level (`scripts/check_targets.py`): utilization,
-  aspect, pin sides, macro orientation, keep-outs, routing layers and scan chains.
-- Placed setup timing of the bank (+23 ps) and the sorter (-3.6 ps, within the 50 ps
-  allowed at placement).
+- Bank partition: `signoff run` passes in both modes at SS, TT and FF, with +50 ps setup,
+  +0.3 ps hold, 0.53% static IR drop, no DRC marker, LVS, gatesim, equivalence and
+  mutants ([runs/reports/oit_bank-signoff.txt](runs/reports/oit_bank-signoff.txt)).
+- Sorter: everything but slack and clock slew passes, DRC, LVS, IR drop, gatesim and
+  equivalence included ([runs/reports/oit_sort-signoff.txt](runs/reports/oit_sort-signoff.txt)).
+- Clock trees of our own design at the partitions: SRAM clock pins fed from their own
+  buffers on the register tree, hold repair after routing on the extracted design
+  ([runs/bank-clock-tree.rst](runs/bank-clock-tree.rst), [runs/first-pass.rst](runs/first-pass.rst)).
+- The project's own checks: scan shift simulation through every chain (passes at every
+  level placed, and on the routed bank and sorter), the four-state reset run, the routed
+  target checks (Vt share, layers, partition supply vias, clock trees, summed IR drop) and
+  the flat timing script, each seen failing on a bad input.
+- `signoff` lock, design, bench, coverage and mutants at every level, and `signoff --early`
+  at every level on its placed database.
 
-Open:
-- Placed timing of the top reads -402 ps on scan inputs into the partitions, which are timed at
-  1 GHz in the flow against partition views taken before their clock trees (625 ps clock
-  path). Its functional paths miss by 51 ps, on the core reset to the far banks
-  ([runs/placement-first.rst](runs/placement-first.rst)).
-- Clock trees, routing, hold, GDS, power, IR drop, DRC and LVS have not been run at any
-  level, and the full `signoff run` has not been made. The flat timing script, the scan
-  shift simulation and the four-state Icarus run are not written yet.
+Open (each in [signoff/pending](signoff/pending)):
+- Sorter setup, -16.1 ps at SS on 117 endpoints into the network's first stage.
+- Sorter hold on `scan_in[2]`, -12.6 ps at SS, which the hold repair does not move.
+- Sorter clock slew, 85.8 ps at TT on the pixel counter's 13 clock pins, against 60 ps.
+- The top: routing, its sign-off run, flat timing across the levels, the summed IR drop
+  and the partition supply-via count of the design review's DR7 and DR8 are still to run.
+- RTL freeze is not declared yet, because the top's timing may still call for a change.
 - The second drop-count revision and the forwarding change of the later revisions are
   not built.
 
@@ -43,21 +53,26 @@ Open:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 1.0 ns, WNS within 50 ps before the tree | bank +23 ps, sorter -3.6 ps, top -402 ps (open) | 2026-12-22-place-2, commit 34ea06a |
+| Core clock at SS, routed | 1.0 ns | bank +50.0 ps, sorter -16.1 ps (open), top not routed | 2026-12-23-route-4 (bank), 2026-12-23-route-1 (sorter), commit 4aaf7fd |
+| Hold at SS, TT and FF | no miss | bank +0.3 ps at FF, sorter -12.6 ps at SS (open) | as above |
+| Static IR drop | 0.75% per partition, 3% in all | bank 0.53%, sorter 0.12%; top not run | as above |
+| DRC, LVS | no class beyond a stock block's | bank and sorter pass | as above |
+| Clock pin slew at TT | at most 60 ps | bank passes, sorter 85.8 ps at 13 pins (open) | as above |
+| Clock skew | recorded | bank 54 ps, sorter 48 ps | as above |
 | Tile time | at most 4,200 cycles | 4,143 | bench `+test=workload`, commit b6418b8 |
 | Append rate | 1,024 quads in at most 1,024 cycles | 1,024 | bench `+test=workload`, commit b6418b8 |
 | Slot end to pixel | fixed, at most 24 cycles | 22, by RTL assertion in every run | bench, commit b6418b8 |
-| Bank utilization, aspect | 46%, near square | 44.4%, 1.00 | 2026-12-22-place-2 |
-| Sorter utilization, aspect | 50%, about 1.4:1 | 51.2%, 1.40 | 2026-12-22-place-2 |
-| Top channels and strips | at most 12 um | 11.90 to 11.99 um | 2026-12-22-place-2 |
-| SLVT share | at most 32% per level | bank 11.9%, sorter 20.1%, top 3.1% | 2026-12-22-place-2 |
-| Routing layers | partitions M2 to M6, top to M7 | as set; not routed | 2026-12-22-place-2 |
-| Cells | about 111,000 placed | 83,800 placed before the clock tree (4 x 7,123 + 49,313 + 5,996) | 2026-12-22-place-2 |
+| Bank utilization, aspect | 46%, near square | 44.4% placed, 1.00 | 2026-12-22-place-2 |
+| Sorter utilization, aspect | 50%, about 1.4:1 | 51.2% placed, 1.40 | 2026-12-22-place-2 |
+| Top channels and strips | at most 12 um | 11.90 to 11.99 um | top floorplan, commit 4aaf7fd |
+| SLVT share | at most 32% per level | bank 11.1% routed, sorter 20.1% and top 3.1% placed | runs/target-checks.rst, 2026-12-22-place-2 |
+| Routing layers | partitions M2 to M6, top to M7 | bank routed on M2 to M6 | runs/target-checks.rst |
+| Cells | about 111,000 placed | 86,621 routed in the partitions (4 x 8,521 + 52,537) and about 6,000 at the top | commit 4aaf7fd |
 | Coverage | 90% of lines and branches | passed at every level | `signoff --only coverage`, commit b6418b8 |
 | Mutants | 26 of 30, 14 of 20 in control | passed at every level | `signoff --only mutants`, commit b6418b8 |
-| Hold at FF, IR drop, DRC, LVS | per the locked limits | not run | |
 
-Records of the runs are in [runs/](runs/runs.csv).
+Records of the runs are in [runs/](runs/runs.csv), and the sign-off figures that
+`signoff --record` writes are in [runs/signoff.csv](runs/signoff.csv).
 
 ## Layout of the repository
 
@@ -87,3 +102,5 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `make test` | The test command, which CI runs (about 30 minutes on 15 cores): model tests, lock to mutants at each level, every level through placement, the bank's placed-design checks, `signoff --early` and the target check at every level |
 | `scripts/run_bench.sh` | Builds the testbench with Verilator and runs every run |
 | `make bank-place`, `make sort-place`, `make top-place` | The flow of one level through placement, restarting at the first stage whose inputs changed |
+| `make bank-final`, `make sort-final`, `make top-final` | The same to GDS (stages `cts`, `grt`, `route` and `final` in between); the top uses the partitions' views from their routed databases, or from placement with `PARTITION_VIEWS=3_place` as in CI |
+| `make signoff` | Every level to GDS, `signoff run` at each level, then the project's own checks (`scan-shift`, `four-state`, `flat-timing`, `targets-final`, `clock-report`, `ir-sum`); takes hours |
