@@ -36,3 +36,7 @@ export SCAN_ASYNC_PORTS = core_rst_n ring_rst_n
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_layer_rc.tcl
+
+# The partitions' layouts go into the top's GDS
+export ADDITIONAL_GDS = $(REPO_ROOT)/build/flow/oit_bank/results/asap7/oit_bank/base/6_final.gds \
+                        $(REPO_ROOT)/build/flow/oit_sort/results/asap7/oit_sort/base/6_final.gds
