@@ -82,9 +82,29 @@ register tree. In the flow the top's worst paths after the tree and after global
 (-103 ps and -144 ps) start at ``scan_en``, whose input delay the flow SDC gives against
 both clocks, so that it is timed as a crossing from the ring clock into core registers.
 Sign-off holds ``scan_en`` by case analysis in both modes, so those paths do not exist
-there. Global routing had no overflow (9.6% of the resources in use). The top was still in
-detailed routing when this record was written, so its sign-off run and the flat timing
-across the levels are not made yet.
+there. Global routing had no overflow (9.6% of the resources in use), and detailed
+routing ended with two router violations. The hold repair after routing took the top from
+-29.4 ps to -15.2 ps in our extraction and then stopped on the scan and quad inputs. The
+first GDS merge stopped because the partitions' layouts were not given to it; with
+``ADDITIONAL_GDS`` set (commit d0a9c87) the top's GDS holds both.
+
+A partial sign-off run of the top (``--only slack,clocks,electrical,grid,ir,placement,
+parasitics``) passed placement, parasitics and grid, and failed the rest::
+
+    fail setup/func/SS: -0.053741 ns, quad_lane_valid[3] to u_input.g_near[3].u_gate.u_icg/ENA; 12 of 4935 endpoints miss
+    fail hold/func/FF: -0.016935 ns, quad_pixel[11] to u_input.skid_entry[1][56]$_DFF_P_/D; 20 of 4933 endpoints miss
+    fail slew/func/TT: 352.17 ps (at most 60), u_pixel_out.second_valid$_SDFF_PN0_/CLK; 34 of 1856 pins over
+    fail drop/VDD: 6.9476 % (at most 2.25), 48.6 mV at u_bank2 (407.532, 62.481)
+    fail drop/VSS: 12.411 % (at most 2.25), 86.9 mV at u_bank0 (64.332, 62.097)
+
+The IR figures are the ones to read first: the flow's own analysis, fed over all of the
+top straps, read 2.2%, and with the bump points of the sign-off configuration the drop
+is three to six times the top's share, largest at the banks, so the feed points, the M8
+and M9 straps or the partitions' joins to M7 need a look. The clock slew sits in the pixel
+output stage, where a gated branch drives its flops without a buffer, as in the sorter's
+pixel counter. The reset pins fail in shift mode, where the 4 ns tester budget and the
+10 ns clock meet the reset bypass. DRC, LVS, gatesim, equivalence and crossings of the top,
+the flat timing across the levels and the summed IR drop were not run in this pass.
 
 Own checks
 ----------

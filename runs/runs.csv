@@ -13,3 +13,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-23-route-4,4aaf7fd,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,SIGNOFF PASS; IR 0.53%; skew 54 ps; power 58.1 mW
 2026-12-23-route-1,4aaf7fd,oit_sort,signoff,-16.1,-551.9,-12.6,0,0,6926,12748,52537,FAIL on slack (117 setup endpoints; one scan input hold) and 13 clock pins at 85.8 ps slew; IR 0.12%; skew 48 ps
 2026-12-23-route-1,4aaf7fd,oit_resolver,global route,-144.1,-1318.3,,0,,,,,worst paths start at scan_en timed against the ring clock (flow only; held at sign-off); detailed routing still running at landing
+2026-12-23-route-2,d0a9c87,oit_resolver,signoff (partial),-53.7,-310.8,-16.9,0,,1384,92153,,partial sign-off: setup, hold, clock slew 352 ps, port skew 114 ps, IR 6.95% VDD and 12.4% VSS fail; see first-pass.rst

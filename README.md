@@ -6,6 +6,8 @@ lists in four bank partitions (36 SRAM macros in all), and in the resolve phase 
 pixel's list by depth in a 16-input bitonic network and blends it front to back into one
 RGBA8 pixel. It is built in ASAP7 for a 1.0 GHz core clock with OpenROAD-flow-scripts.
 
+![Routed top level with its five partitions as abstracts](runs/images/oit_resolver_final.png)
+
 ![Routed bank partition: pool macros along the south edge, heads macro on the east](runs/images/oit_bank_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and
@@ -17,9 +19,11 @@ their tests are in [doc/design_review.rst](doc/design_review.rst).
 Every level has been taken through the clock tree and routing at full size: four banks
 with 36 SRAM macros, the 16-input sorter and the top. The bank partition is signed off
 (SIGNOFF PASS, flow of commit 4aaf7fd). The sorter is routed to GDS and fails on setup
-by 16 ps, on hold at one scan input and on clock slew at 13 pins. The top was in detailed
-routing at this landing and has no sign-off run yet. The design as a whole is therefore
-not signed off. Figures below come from commit 4aaf7fd (flow, routing, sign-off of the
+by 16 ps, on hold at one scan input and on clock slew at 13 pins. The top is routed to a
+GDS that holds both partitions (flow of commit d0a9c87), and a partial sign-off run of it
+(slack, clocks, electrical, grid, IR drop) fails on setup (-53.7 ps), hold, clock slew,
+port skew, data slew and IR drop (6.95% on VDD, 12.4% on VSS). The design as a whole is
+therefore not signed off. Figures below come from commit 4aaf7fd (flow, routing, sign-off of the
 partitions) and commit b6418b8 (RTL, bench, coverage and mutants; the RTL is unchanged
 since). `make test` runs the checks that CI makes (see Commands).
 
@@ -43,8 +47,13 @@ Open (each in [signoff/pending](signoff/pending)):
 - Sorter setup, -16.1 ps at SS on 117 endpoints into the network's first stage.
 - Sorter hold on `scan_in[2]`, -12.6 ps at SS, which the hold repair does not move.
 - Sorter clock slew, 85.8 ps at TT on the pixel counter's 13 clock pins, against 60 ps.
-- The top: routing, its sign-off run, flat timing across the levels, the summed IR drop
-  and the partition supply-via count of the design review's DR7 and DR8 are still to run.
+- The top, from its partial sign-off run: setup -53.7 ps at SS (12 endpoints into the
+  input stage's clock gates), hold -16.9 ps at FF on 20 quad inputs, the reset pins in
+  shift mode (-3.76 ns against the tester budget), 352 ps clock slew in the pixel output
+  stage, 113.7 ps port skew, 113 data pins over the slew limit and IR drop of 6.95% (VDD)
+  and 12.4% (VSS) against 2.25% ([runs/reports/oit_resolver-signoff-partial.txt](runs/reports/oit_resolver-signoff-partial.txt)).
+- The top's full sign-off run, flat timing across the levels and the summed IR drop are
+  not run yet (DR7 and DR8 stay open with them).
 - RTL freeze is not declared yet, because the top's timing may still call for a change.
 - The second drop-count revision and the forwarding change of the later revisions are
   not built.
@@ -53,11 +62,11 @@ Open (each in [signoff/pending](signoff/pending)):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed | 1.0 ns | bank +50.0 ps, sorter -16.1 ps (open), top not routed | 2026-12-23-route-4 (bank), 2026-12-23-route-1 (sorter), commit 4aaf7fd |
-| Hold at SS, TT and FF | no miss | bank +0.3 ps at FF, sorter -12.6 ps at SS (open) | as above |
-| Static IR drop | 0.75% per partition, 3% in all | bank 0.53%, sorter 0.12%; top not run | as above |
+| Core clock at SS, routed | 1.0 ns | bank +50.0 ps, sorter -16.1 ps (open), top -53.7 ps (open) | 2026-12-23-route-4 (bank), 2026-12-23-route-1 (sorter), commit 4aaf7fd |
+| Hold at SS, TT and FF | no miss | bank +0.3 ps at FF, sorter -12.6 ps at SS, top -16.9 ps at FF (open) | as above |
+| Static IR drop | 0.75% per partition, 2.25% at the top | bank 0.53%, sorter 0.12%, top 6.95% VDD and 12.4% VSS (open) | as above |
 | DRC, LVS | no class beyond a stock block's | bank and sorter pass | as above |
-| Clock pin slew at TT | at most 60 ps | bank passes, sorter 85.8 ps at 13 pins (open) | as above |
+| Clock pin slew at TT | at most 60 ps | bank passes, sorter 85.8 ps at 13 pins, top 352 ps at 34 pins (open) | as above |
 | Clock skew | recorded | bank 54 ps, sorter 48 ps | as above |
 | Tile time | at most 4,200 cycles | 4,143 | bench `+test=workload`, commit b6418b8 |
 | Append rate | 1,024 quads in at most 1,024 cycles | 1,024 | bench `+test=workload`, commit b6418b8 |
