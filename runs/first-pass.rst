@@ -76,6 +76,10 @@ signoff/pending.
 Top
 ---
 
+With views written after the partitions' clock trees, the top's placement meets timing
+at SS after the repair that follows detailed placement (WNS 0, TNS 0 in
+``3_place_repair.rpt``), both on the routed partitions' views and on the placed views
+that CI uses. The -402 ps of the first placement came from views taken before the trees.
 The top's clock tree balanced its own flops against the partitions' insertion delay
 (165 to 254 ps at SS in the bank's view) with a chain of twelve delay buffers ahead of its
 register tree. In the flow the top's worst paths after the tree and after global routing
