@@ -76,10 +76,12 @@ signoff/pending.
 Top
 ---
 
-With views written after the partitions' clock trees, the top's placement meets timing
-at SS after the repair that follows detailed placement (WNS 0, TNS 0 in
-``3_place_repair.rpt``), both on the routed partitions' views and on the placed views
-that CI uses. The -402 ps of the first placement came from views taken before the trees.
+With the views now written by our own script, the top's placement meets timing at SS
+after the repair that follows detailed placement (WNS 0, TNS 0 in
+``3_place_repair.rpt``), both on the routed partitions' views and on the placed views that
+CI uses. The -402 ps of the first placement came from the flow's own abstracts, which
+carried a 625 ps clock tree path and the SDC's driving cell. Which of the two made the
+difference was not separated.
 The top's clock tree balanced its own flops against the partitions' insertion delay
 (165 to 254 ps at SS in the bank's view) with a chain of twelve delay buffers ahead of its
 register tree. In the flow the top's worst paths after the tree and after global routing

@@ -14,4 +14,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-23-route-1,4aaf7fd,oit_sort,signoff,-16.1,-551.9,-12.6,0,0,6926,12748,52537,FAIL on slack (117 setup endpoints; one scan input hold) and 13 clock pins at 85.8 ps slew; IR 0.12%; skew 48 ps
 2026-12-23-route-1,4aaf7fd,oit_resolver,global route,-144.1,-1318.3,,0,,,,,worst paths start at scan_en timed against the ring clock (flow only; held at sign-off); detailed routing still running at landing
 2026-12-23-route-2,d0a9c87,oit_resolver,signoff (partial),-53.7,-310.8,-16.9,0,,1384,92153,,partial sign-off: setup, hold, clock slew 352 ps, port skew 114 ps, IR 6.95% VDD and 12.4% VSS fail; see first-pass.rst
-2026-12-23-place-3,4aaf7fd,oit_resolver,placement,0.0,0.0,,,,,92153,,placed on the routed partitions' views (6_final variant) and in CI on the placed views (3_place variant): WNS 0 after the place repair in both; the -402 ps of 2026-12-22-place-2 came from pre-tree views
+2026-12-23-place-3,4aaf7fd,oit_resolver,placement,0.0,0.0,,,,,92153,,placed on the routed partitions' views (6_final variant) and in CI on the placed views (3_place variant): WNS 0 after the place repair in both; the -402 ps of 2026-12-22-place-2 came with the flow's own abstracts
