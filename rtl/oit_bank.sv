@@ -239,20 +239,24 @@ module oit_bank
     head_half <= head_pixel[0];
   end
 
-  // Checks run in simulation only, and only after two cycles of reset, because a random
-  // start state means nothing before the reset has acted
+  // Checks run in simulation only, and only after eight cycles of reset in a row. A random
+  // start state means nothing before the reset has acted, and the resample flops of a reset
+  // synchronizer that start at random can give a pulse of up to four cycles that clears nothing.
 `ifndef SYNTHESIS
   logic checks_armed;
-  logic reset_seen;
+  logic [3:0] reset_cycles;
 
   initial begin
     checks_armed = 1'b0;
-    reset_seen = 1'b0;
+    reset_cycles = '0;
   end
 
   always @(posedge core_clk) begin
-    reset_seen <= rst;
-    if (rst && reset_seen)
+    if (!rst)
+      reset_cycles <= '0;
+    else if (reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+    if (rst && reset_cycles == 4'd7)
       checks_armed <= 1'b1;
   end
 
