@@ -195,7 +195,9 @@ lane ``i`` always goes to bank ``i`` and the bank-local index is ``{y[4:1], x[4:
 is ``{pixel[9:6], pixel[4:1]}`` of the 10-bit tile index ``{y[4:0], x[4:0]}``. A valid lane
 whose ``pixel[0]`` differs from ``i mod 2`` or whose ``pixel[5]`` differs from ``i div 2`` is
 dropped and sets the sticky lane error flag (unless ``CTRL.lane_error_mask`` is 1). The
-other lanes of that quad are appended as usual.
+other lanes of that quad are appended as usual. The lane registers load every cycle, so a
+bank must read ``lane_pixel``, ``lane_depth`` and ``lane_rgba`` only while ``lane_valid``
+is 1.
 
 The top keeps a credit counter for each bank's 8-entry input queue. A quad leaves the
 input stage only when every bank has at least one credit, so the quad link never stalls

@@ -63,7 +63,6 @@ module oit_input
   logic [3:0]                   send_lane;
   logic [3:0]                   near_valid;
   logic [3:0]                   near_last;
-  logic [3:0]                   near_clk;
   logic [3:2]                   north_valid;
   logic [3:2]                   north_last;
   logic [3:2]                   north_clk;
@@ -140,18 +139,13 @@ module oit_input
     end
   end
 
+  // The lane registers load every cycle, and near_valid qualifies them. Gated on send_lane,
+  // the clock gate's enable came from the quad pins through the skid logic and reached the
+  // gate, which the tree clocks early, 54 ps late in the routed top.
   for (genvar i = 0; i < 4; i++) begin : g_near
     logic [ENTRY_W-1:0] entry;
 
-    oit_clock_gate u_gate (
-      .clk     (core_clk),
-      .rst     (core_reset),
-      .en      (send_lane[i]),
-      .test_en (scan_en),
-      .gclk    (near_clk[i])
-    );
-
-    always_ff @(posedge near_clk[i]) begin
+    always_ff @(posedge core_clk) begin
       entry <= head_entry[i];
     end
   end
