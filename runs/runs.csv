@@ -15,3 +15,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-23-route-1,4aaf7fd,oit_resolver,global route,-144.1,-1318.3,,0,,,,,worst paths start at scan_en timed against the ring clock (flow only; held at sign-off); detailed routing still running at landing
 2026-12-23-route-2,d0a9c87,oit_resolver,signoff (partial),-53.7,-310.8,-16.9,0,,1384,92153,,partial sign-off: setup, hold, clock slew 352 ps, port skew 114 ps, IR 6.95% VDD and 12.4% VSS fail; see first-pass.rst
 2026-12-23-place-3,4aaf7fd,oit_resolver,placement,0.0,0.0,,,,,92153,,placed on the routed partitions' views (6_final variant) and in CI on the placed views (3_place variant): WNS 0 after the place repair in both; the -402 ps of 2026-12-22-place-2 came with the flow's own abstracts
+2026-12-23-signoff-1,687eb0e,oit_resolver,signoff (full),-53.7,-310.8,-16.9,0,1,1384,92153,,first full sign-off run: drc lvs equiv crossings coverage mutants pass; gatesim failed on checks armed by a random-start reset pulse (fixed in abfd7ae); one router marker on M5; levels failed on RTL edited during the run; see reports/oit_resolver-signoff-full1.txt
+2026-12-23-signoff-2,abfd7ae,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,SIGNOFF PASS again after the simulation-only RTL change (netlist identical apart from source-line attributes; stamps rewritten by hand)
