@@ -110,36 +110,65 @@ model = ["sim/fakeram7_256x32.sv"]
 
 # Power
 # The chip's bumps are modelled as the M9 straps under each 16 um pad. Each rail has its pads on
-# a 50 um grid, centred on every second M9 strap of that rail (VDD at x = 34.28 + 50i, VSS at
-# x = 56.08 + 50i, rows at y = 14.38, 64.38 and 114.38), and each pad feeds its strap at three
-# points 5 um apart. The x positions follow the top grid's M9 straps (1.6 um wide, 25 um pitch,
-# VSS centred 5 um from the core edge and VDD 3.2 um beyond), so they move with it.
+# a 50 um grid (VDD at x = 34.28 + 50i, VSS at x = 56.08 + 50i, rows at y = 14.38, 64.38 and
+# 114.38), and each pad feeds every M9 strap of its rail that lies wholly under it at three points
+# 5 um apart. The lists are written by scripts/flow/bump_sources.py from the top grid's M9 straps
+# (2 um wide, a VSS and VDD pair every 6 um), so they move with it.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 34.28, 9.38], ["M9", 34.28, 14.38], ["M9", 34.28, 19.38], ["M9", 34.28, 59.38], ["M9", 34.28, 64.38], ["M9", 34.28, 69.38], ["M9", 34.28, 109.38], ["M9", 34.28, 114.38], ["M9", 34.28, 119.38],
-  ["M9", 84.28, 9.38], ["M9", 84.28, 14.38], ["M9", 84.28, 19.38], ["M9", 84.28, 59.38], ["M9", 84.28, 64.38], ["M9", 84.28, 69.38], ["M9", 84.28, 109.38], ["M9", 84.28, 114.38], ["M9", 84.28, 119.38],
-  ["M9", 134.28, 9.38], ["M9", 134.28, 14.38], ["M9", 134.28, 19.38], ["M9", 134.28, 59.38], ["M9", 134.28, 64.38], ["M9", 134.28, 69.38], ["M9", 134.28, 109.38], ["M9", 134.28, 114.38], ["M9", 134.28, 119.38],
-  ["M9", 184.28, 9.38], ["M9", 184.28, 14.38], ["M9", 184.28, 19.38], ["M9", 184.28, 59.38], ["M9", 184.28, 64.38], ["M9", 184.28, 69.38], ["M9", 184.28, 109.38], ["M9", 184.28, 114.38], ["M9", 184.28, 119.38],
-  ["M9", 234.28, 9.38], ["M9", 234.28, 14.38], ["M9", 234.28, 19.38], ["M9", 234.28, 59.38], ["M9", 234.28, 64.38], ["M9", 234.28, 69.38], ["M9", 234.28, 109.38], ["M9", 234.28, 114.38], ["M9", 234.28, 119.38],
-  ["M9", 284.28, 9.38], ["M9", 284.28, 14.38], ["M9", 284.28, 19.38], ["M9", 284.28, 59.38], ["M9", 284.28, 64.38], ["M9", 284.28, 69.38], ["M9", 284.28, 109.38], ["M9", 284.28, 114.38], ["M9", 284.28, 119.38],
-  ["M9", 334.28, 9.38], ["M9", 334.28, 14.38], ["M9", 334.28, 19.38], ["M9", 334.28, 59.38], ["M9", 334.28, 64.38], ["M9", 334.28, 69.38], ["M9", 334.28, 109.38], ["M9", 334.28, 114.38], ["M9", 334.28, 119.38],
-  ["M9", 384.28, 9.38], ["M9", 384.28, 14.38], ["M9", 384.28, 19.38], ["M9", 384.28, 59.38], ["M9", 384.28, 64.38], ["M9", 384.28, 69.38], ["M9", 384.28, 109.38], ["M9", 384.28, 114.38], ["M9", 384.28, 119.38],
-  ["M9", 434.28, 9.38], ["M9", 434.28, 14.38], ["M9", 434.28, 19.38], ["M9", 434.28, 59.38], ["M9", 434.28, 64.38], ["M9", 434.28, 69.38], ["M9", 434.28, 109.38], ["M9", 434.28, 114.38], ["M9", 434.28, 119.38],
-  ["M9", 484.28, 9.38], ["M9", 484.28, 14.38], ["M9", 484.28, 19.38], ["M9", 484.28, 59.38], ["M9", 484.28, 64.38], ["M9", 484.28, 69.38], ["M9", 484.28, 109.38], ["M9", 484.28, 114.38], ["M9", 484.28, 119.38],
-  ["M9", 534.28, 9.38], ["M9", 534.28, 14.38], ["M9", 534.28, 19.38], ["M9", 534.28, 59.38], ["M9", 534.28, 64.38], ["M9", 534.28, 69.38], ["M9", 534.28, 109.38], ["M9", 534.28, 114.38], ["M9", 534.28, 119.38],
-  ["M9", 584.28, 9.38], ["M9", 584.28, 14.38], ["M9", 584.28, 19.38], ["M9", 584.28, 59.38], ["M9", 584.28, 64.38], ["M9", 584.28, 69.38], ["M9", 584.28, 109.38], ["M9", 584.28, 114.38], ["M9", 584.28, 119.38]
+  ["M9", 29.08, 9.38], ["M9", 29.08, 14.38], ["M9", 29.08, 19.38], ["M9", 29.08, 59.38], ["M9", 29.08, 64.38], ["M9", 29.08, 69.38], ["M9", 29.08, 109.38], ["M9", 29.08, 114.38], ["M9", 29.08, 119.38],
+  ["M9", 35.08, 9.38], ["M9", 35.08, 14.38], ["M9", 35.08, 19.38], ["M9", 35.08, 59.38], ["M9", 35.08, 64.38], ["M9", 35.08, 69.38], ["M9", 35.08, 109.38], ["M9", 35.08, 114.38], ["M9", 35.08, 119.38],
+  ["M9", 41.08, 9.38], ["M9", 41.08, 14.38], ["M9", 41.08, 19.38], ["M9", 41.08, 59.38], ["M9", 41.08, 64.38], ["M9", 41.08, 69.38], ["M9", 41.08, 109.38], ["M9", 41.08, 114.38], ["M9", 41.08, 119.38],
+  ["M9", 83.08, 9.38], ["M9", 83.08, 14.38], ["M9", 83.08, 19.38], ["M9", 83.08, 59.38], ["M9", 83.08, 64.38], ["M9", 83.08, 69.38], ["M9", 83.08, 109.38], ["M9", 83.08, 114.38], ["M9", 83.08, 119.38],
+  ["M9", 89.08, 9.38], ["M9", 89.08, 14.38], ["M9", 89.08, 19.38], ["M9", 89.08, 59.38], ["M9", 89.08, 64.38], ["M9", 89.08, 69.38], ["M9", 89.08, 109.38], ["M9", 89.08, 114.38], ["M9", 89.08, 119.38],
+  ["M9", 131.08, 9.38], ["M9", 131.08, 14.38], ["M9", 131.08, 19.38], ["M9", 131.08, 59.38], ["M9", 131.08, 64.38], ["M9", 131.08, 69.38], ["M9", 131.08, 109.38], ["M9", 131.08, 114.38], ["M9", 131.08, 119.38],
+  ["M9", 137.08, 9.38], ["M9", 137.08, 14.38], ["M9", 137.08, 19.38], ["M9", 137.08, 59.38], ["M9", 137.08, 64.38], ["M9", 137.08, 69.38], ["M9", 137.08, 109.38], ["M9", 137.08, 114.38], ["M9", 137.08, 119.38],
+  ["M9", 179.08, 9.38], ["M9", 179.08, 14.38], ["M9", 179.08, 19.38], ["M9", 179.08, 59.38], ["M9", 179.08, 64.38], ["M9", 179.08, 69.38], ["M9", 179.08, 109.38], ["M9", 179.08, 114.38], ["M9", 179.08, 119.38],
+  ["M9", 185.08, 9.38], ["M9", 185.08, 14.38], ["M9", 185.08, 19.38], ["M9", 185.08, 59.38], ["M9", 185.08, 64.38], ["M9", 185.08, 69.38], ["M9", 185.08, 109.38], ["M9", 185.08, 114.38], ["M9", 185.08, 119.38],
+  ["M9", 191.08, 9.38], ["M9", 191.08, 14.38], ["M9", 191.08, 19.38], ["M9", 191.08, 59.38], ["M9", 191.08, 64.38], ["M9", 191.08, 69.38], ["M9", 191.08, 109.38], ["M9", 191.08, 114.38], ["M9", 191.08, 119.38],
+  ["M9", 233.08, 9.38], ["M9", 233.08, 14.38], ["M9", 233.08, 19.38], ["M9", 233.08, 59.38], ["M9", 233.08, 64.38], ["M9", 233.08, 69.38], ["M9", 233.08, 109.38], ["M9", 233.08, 114.38], ["M9", 233.08, 119.38],
+  ["M9", 239.08, 9.38], ["M9", 239.08, 14.38], ["M9", 239.08, 19.38], ["M9", 239.08, 59.38], ["M9", 239.08, 64.38], ["M9", 239.08, 69.38], ["M9", 239.08, 109.38], ["M9", 239.08, 114.38], ["M9", 239.08, 119.38],
+  ["M9", 281.08, 9.38], ["M9", 281.08, 14.38], ["M9", 281.08, 19.38], ["M9", 281.08, 59.38], ["M9", 281.08, 64.38], ["M9", 281.08, 69.38], ["M9", 281.08, 109.38], ["M9", 281.08, 114.38], ["M9", 281.08, 119.38],
+  ["M9", 287.08, 9.38], ["M9", 287.08, 14.38], ["M9", 287.08, 19.38], ["M9", 287.08, 59.38], ["M9", 287.08, 64.38], ["M9", 287.08, 69.38], ["M9", 287.08, 109.38], ["M9", 287.08, 114.38], ["M9", 287.08, 119.38],
+  ["M9", 329.08, 9.38], ["M9", 329.08, 14.38], ["M9", 329.08, 19.38], ["M9", 329.08, 59.38], ["M9", 329.08, 64.38], ["M9", 329.08, 69.38], ["M9", 329.08, 109.38], ["M9", 329.08, 114.38], ["M9", 329.08, 119.38],
+  ["M9", 335.08, 9.38], ["M9", 335.08, 14.38], ["M9", 335.08, 19.38], ["M9", 335.08, 59.38], ["M9", 335.08, 64.38], ["M9", 335.08, 69.38], ["M9", 335.08, 109.38], ["M9", 335.08, 114.38], ["M9", 335.08, 119.38],
+  ["M9", 341.08, 9.38], ["M9", 341.08, 14.38], ["M9", 341.08, 19.38], ["M9", 341.08, 59.38], ["M9", 341.08, 64.38], ["M9", 341.08, 69.38], ["M9", 341.08, 109.38], ["M9", 341.08, 114.38], ["M9", 341.08, 119.38],
+  ["M9", 383.08, 9.38], ["M9", 383.08, 14.38], ["M9", 383.08, 19.38], ["M9", 383.08, 59.38], ["M9", 383.08, 64.38], ["M9", 383.08, 69.38], ["M9", 383.08, 109.38], ["M9", 383.08, 114.38], ["M9", 383.08, 119.38],
+  ["M9", 389.08, 9.38], ["M9", 389.08, 14.38], ["M9", 389.08, 19.38], ["M9", 389.08, 59.38], ["M9", 389.08, 64.38], ["M9", 389.08, 69.38], ["M9", 389.08, 109.38], ["M9", 389.08, 114.38], ["M9", 389.08, 119.38],
+  ["M9", 431.08, 9.38], ["M9", 431.08, 14.38], ["M9", 431.08, 19.38], ["M9", 431.08, 59.38], ["M9", 431.08, 64.38], ["M9", 431.08, 69.38], ["M9", 431.08, 109.38], ["M9", 431.08, 114.38], ["M9", 431.08, 119.38],
+  ["M9", 437.08, 9.38], ["M9", 437.08, 14.38], ["M9", 437.08, 19.38], ["M9", 437.08, 59.38], ["M9", 437.08, 64.38], ["M9", 437.08, 69.38], ["M9", 437.08, 109.38], ["M9", 437.08, 114.38], ["M9", 437.08, 119.38],
+  ["M9", 479.08, 9.38], ["M9", 479.08, 14.38], ["M9", 479.08, 19.38], ["M9", 479.08, 59.38], ["M9", 479.08, 64.38], ["M9", 479.08, 69.38], ["M9", 479.08, 109.38], ["M9", 479.08, 114.38], ["M9", 479.08, 119.38],
+  ["M9", 485.08, 9.38], ["M9", 485.08, 14.38], ["M9", 485.08, 19.38], ["M9", 485.08, 59.38], ["M9", 485.08, 64.38], ["M9", 485.08, 69.38], ["M9", 485.08, 109.38], ["M9", 485.08, 114.38], ["M9", 485.08, 119.38],
+  ["M9", 491.08, 9.38], ["M9", 491.08, 14.38], ["M9", 491.08, 19.38], ["M9", 491.08, 59.38], ["M9", 491.08, 64.38], ["M9", 491.08, 69.38], ["M9", 491.08, 109.38], ["M9", 491.08, 114.38], ["M9", 491.08, 119.38],
+  ["M9", 533.08, 9.38], ["M9", 533.08, 14.38], ["M9", 533.08, 19.38], ["M9", 533.08, 59.38], ["M9", 533.08, 64.38], ["M9", 533.08, 69.38], ["M9", 533.08, 109.38], ["M9", 533.08, 114.38], ["M9", 533.08, 119.38],
+  ["M9", 539.08, 9.38], ["M9", 539.08, 14.38], ["M9", 539.08, 19.38], ["M9", 539.08, 59.38], ["M9", 539.08, 64.38], ["M9", 539.08, 69.38], ["M9", 539.08, 109.38], ["M9", 539.08, 114.38], ["M9", 539.08, 119.38]
 ]
 sources.VSS = [
+  ["M9", 50.08, 9.38], ["M9", 50.08, 14.38], ["M9", 50.08, 19.38], ["M9", 50.08, 59.38], ["M9", 50.08, 64.38], ["M9", 50.08, 69.38], ["M9", 50.08, 109.38], ["M9", 50.08, 114.38], ["M9", 50.08, 119.38],
   ["M9", 56.08, 9.38], ["M9", 56.08, 14.38], ["M9", 56.08, 19.38], ["M9", 56.08, 59.38], ["M9", 56.08, 64.38], ["M9", 56.08, 69.38], ["M9", 56.08, 109.38], ["M9", 56.08, 114.38], ["M9", 56.08, 119.38],
-  ["M9", 106.08, 9.38], ["M9", 106.08, 14.38], ["M9", 106.08, 19.38], ["M9", 106.08, 59.38], ["M9", 106.08, 64.38], ["M9", 106.08, 69.38], ["M9", 106.08, 109.38], ["M9", 106.08, 114.38], ["M9", 106.08, 119.38],
-  ["M9", 156.08, 9.38], ["M9", 156.08, 14.38], ["M9", 156.08, 19.38], ["M9", 156.08, 59.38], ["M9", 156.08, 64.38], ["M9", 156.08, 69.38], ["M9", 156.08, 109.38], ["M9", 156.08, 114.38], ["M9", 156.08, 119.38],
+  ["M9", 62.08, 9.38], ["M9", 62.08, 14.38], ["M9", 62.08, 19.38], ["M9", 62.08, 59.38], ["M9", 62.08, 64.38], ["M9", 62.08, 69.38], ["M9", 62.08, 109.38], ["M9", 62.08, 114.38], ["M9", 62.08, 119.38],
+  ["M9", 104.08, 9.38], ["M9", 104.08, 14.38], ["M9", 104.08, 19.38], ["M9", 104.08, 59.38], ["M9", 104.08, 64.38], ["M9", 104.08, 69.38], ["M9", 104.08, 109.38], ["M9", 104.08, 114.38], ["M9", 104.08, 119.38],
+  ["M9", 110.08, 9.38], ["M9", 110.08, 14.38], ["M9", 110.08, 19.38], ["M9", 110.08, 59.38], ["M9", 110.08, 64.38], ["M9", 110.08, 69.38], ["M9", 110.08, 109.38], ["M9", 110.08, 114.38], ["M9", 110.08, 119.38],
+  ["M9", 152.08, 9.38], ["M9", 152.08, 14.38], ["M9", 152.08, 19.38], ["M9", 152.08, 59.38], ["M9", 152.08, 64.38], ["M9", 152.08, 69.38], ["M9", 152.08, 109.38], ["M9", 152.08, 114.38], ["M9", 152.08, 119.38],
+  ["M9", 158.08, 9.38], ["M9", 158.08, 14.38], ["M9", 158.08, 19.38], ["M9", 158.08, 59.38], ["M9", 158.08, 64.38], ["M9", 158.08, 69.38], ["M9", 158.08, 109.38], ["M9", 158.08, 114.38], ["M9", 158.08, 119.38],
+  ["M9", 200.08, 9.38], ["M9", 200.08, 14.38], ["M9", 200.08, 19.38], ["M9", 200.08, 59.38], ["M9", 200.08, 64.38], ["M9", 200.08, 69.38], ["M9", 200.08, 109.38], ["M9", 200.08, 114.38], ["M9", 200.08, 119.38],
   ["M9", 206.08, 9.38], ["M9", 206.08, 14.38], ["M9", 206.08, 19.38], ["M9", 206.08, 59.38], ["M9", 206.08, 64.38], ["M9", 206.08, 69.38], ["M9", 206.08, 109.38], ["M9", 206.08, 114.38], ["M9", 206.08, 119.38],
-  ["M9", 256.08, 9.38], ["M9", 256.08, 14.38], ["M9", 256.08, 19.38], ["M9", 256.08, 59.38], ["M9", 256.08, 64.38], ["M9", 256.08, 69.38], ["M9", 256.08, 109.38], ["M9", 256.08, 114.38], ["M9", 256.08, 119.38],
-  ["M9", 306.08, 9.38], ["M9", 306.08, 14.38], ["M9", 306.08, 19.38], ["M9", 306.08, 59.38], ["M9", 306.08, 64.38], ["M9", 306.08, 69.38], ["M9", 306.08, 109.38], ["M9", 306.08, 114.38], ["M9", 306.08, 119.38],
+  ["M9", 212.08, 9.38], ["M9", 212.08, 14.38], ["M9", 212.08, 19.38], ["M9", 212.08, 59.38], ["M9", 212.08, 64.38], ["M9", 212.08, 69.38], ["M9", 212.08, 109.38], ["M9", 212.08, 114.38], ["M9", 212.08, 119.38],
+  ["M9", 254.08, 9.38], ["M9", 254.08, 14.38], ["M9", 254.08, 19.38], ["M9", 254.08, 59.38], ["M9", 254.08, 64.38], ["M9", 254.08, 69.38], ["M9", 254.08, 109.38], ["M9", 254.08, 114.38], ["M9", 254.08, 119.38],
+  ["M9", 260.08, 9.38], ["M9", 260.08, 14.38], ["M9", 260.08, 19.38], ["M9", 260.08, 59.38], ["M9", 260.08, 64.38], ["M9", 260.08, 69.38], ["M9", 260.08, 109.38], ["M9", 260.08, 114.38], ["M9", 260.08, 119.38],
+  ["M9", 302.08, 9.38], ["M9", 302.08, 14.38], ["M9", 302.08, 19.38], ["M9", 302.08, 59.38], ["M9", 302.08, 64.38], ["M9", 302.08, 69.38], ["M9", 302.08, 109.38], ["M9", 302.08, 114.38], ["M9", 302.08, 119.38],
+  ["M9", 308.08, 9.38], ["M9", 308.08, 14.38], ["M9", 308.08, 19.38], ["M9", 308.08, 59.38], ["M9", 308.08, 64.38], ["M9", 308.08, 69.38], ["M9", 308.08, 109.38], ["M9", 308.08, 114.38], ["M9", 308.08, 119.38],
+  ["M9", 350.08, 9.38], ["M9", 350.08, 14.38], ["M9", 350.08, 19.38], ["M9", 350.08, 59.38], ["M9", 350.08, 64.38], ["M9", 350.08, 69.38], ["M9", 350.08, 109.38], ["M9", 350.08, 114.38], ["M9", 350.08, 119.38],
   ["M9", 356.08, 9.38], ["M9", 356.08, 14.38], ["M9", 356.08, 19.38], ["M9", 356.08, 59.38], ["M9", 356.08, 64.38], ["M9", 356.08, 69.38], ["M9", 356.08, 109.38], ["M9", 356.08, 114.38], ["M9", 356.08, 119.38],
-  ["M9", 406.08, 9.38], ["M9", 406.08, 14.38], ["M9", 406.08, 19.38], ["M9", 406.08, 59.38], ["M9", 406.08, 64.38], ["M9", 406.08, 69.38], ["M9", 406.08, 109.38], ["M9", 406.08, 114.38], ["M9", 406.08, 119.38],
-  ["M9", 456.08, 9.38], ["M9", 456.08, 14.38], ["M9", 456.08, 19.38], ["M9", 456.08, 59.38], ["M9", 456.08, 64.38], ["M9", 456.08, 69.38], ["M9", 456.08, 109.38], ["M9", 456.08, 114.38], ["M9", 456.08, 119.38],
+  ["M9", 362.08, 9.38], ["M9", 362.08, 14.38], ["M9", 362.08, 19.38], ["M9", 362.08, 59.38], ["M9", 362.08, 64.38], ["M9", 362.08, 69.38], ["M9", 362.08, 109.38], ["M9", 362.08, 114.38], ["M9", 362.08, 119.38],
+  ["M9", 404.08, 9.38], ["M9", 404.08, 14.38], ["M9", 404.08, 19.38], ["M9", 404.08, 59.38], ["M9", 404.08, 64.38], ["M9", 404.08, 69.38], ["M9", 404.08, 109.38], ["M9", 404.08, 114.38], ["M9", 404.08, 119.38],
+  ["M9", 410.08, 9.38], ["M9", 410.08, 14.38], ["M9", 410.08, 19.38], ["M9", 410.08, 59.38], ["M9", 410.08, 64.38], ["M9", 410.08, 69.38], ["M9", 410.08, 109.38], ["M9", 410.08, 114.38], ["M9", 410.08, 119.38],
+  ["M9", 452.08, 9.38], ["M9", 452.08, 14.38], ["M9", 452.08, 19.38], ["M9", 452.08, 59.38], ["M9", 452.08, 64.38], ["M9", 452.08, 69.38], ["M9", 452.08, 109.38], ["M9", 452.08, 114.38], ["M9", 452.08, 119.38],
+  ["M9", 458.08, 9.38], ["M9", 458.08, 14.38], ["M9", 458.08, 19.38], ["M9", 458.08, 59.38], ["M9", 458.08, 64.38], ["M9", 458.08, 69.38], ["M9", 458.08, 109.38], ["M9", 458.08, 114.38], ["M9", 458.08, 119.38],
+  ["M9", 500.08, 9.38], ["M9", 500.08, 14.38], ["M9", 500.08, 19.38], ["M9", 500.08, 59.38], ["M9", 500.08, 64.38], ["M9", 500.08, 69.38], ["M9", 500.08, 109.38], ["M9", 500.08, 114.38], ["M9", 500.08, 119.38],
   ["M9", 506.08, 9.38], ["M9", 506.08, 14.38], ["M9", 506.08, 19.38], ["M9", 506.08, 59.38], ["M9", 506.08, 64.38], ["M9", 506.08, 69.38], ["M9", 506.08, 109.38], ["M9", 506.08, 114.38], ["M9", 506.08, 119.38],
-  ["M9", 556.08, 9.38], ["M9", 556.08, 14.38], ["M9", 556.08, 19.38], ["M9", 556.08, 59.38], ["M9", 556.08, 64.38], ["M9", 556.08, 69.38], ["M9", 556.08, 109.38], ["M9", 556.08, 114.38], ["M9", 556.08, 119.38]
+  ["M9", 512.08, 9.38], ["M9", 512.08, 14.38], ["M9", 512.08, 19.38], ["M9", 512.08, 59.38], ["M9", 512.08, 64.38], ["M9", 512.08, 69.38], ["M9", 512.08, 109.38], ["M9", 512.08, 114.38], ["M9", 512.08, 119.38],
+  ["M9", 554.08, 9.38], ["M9", 554.08, 14.38], ["M9", 554.08, 19.38], ["M9", 554.08, 59.38], ["M9", 554.08, 64.38], ["M9", 554.08, 69.38], ["M9", 554.08, 109.38], ["M9", 554.08, 114.38], ["M9", 554.08, 119.38],
+  ["M9", 560.08, 9.38], ["M9", 560.08, 14.38], ["M9", 560.08, 19.38], ["M9", 560.08, 59.38], ["M9", 560.08, 64.38], ["M9", 560.08, 69.38], ["M9", 560.08, 109.38], ["M9", 560.08, 114.38], ["M9", 560.08, 119.38]
 ]

@@ -3,6 +3,11 @@ export DESIGN_NAME = oit_resolver
 export DESIGN_NICKNAME = oit_resolver
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# The flow's constraints add to the sign-off ones: see the file
+export SDC_FILE = $(FLOW_DIR)/sdc/oit_resolver_flow.sdc
+export OIT_SIGNOFF_SDC = $(FLOW_DIR)/sdc/oit_resolver.sdc
+export OIT_SDC = $(SDC_FILE)
+
 # Synthesis
 # The partitions come in as their abstracts and timing views and stay black
 # boxes here. PARTITION_VIEWS names the stage they were written from.
@@ -33,6 +38,28 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_DOMAINS = core_clk {12} ring_clk {13}
 export SCAN_PARTITIONS = u_bank0 0 2 u_bank1 2 2 u_sort 4 4 u_bank2 8 2 u_bank3 10 2
 export SCAN_ASYNC_PORTS = core_rst_n ring_rst_n
+
+# Clock tree
+# Clustered by load alone, one leaf of the register tree spanned 120 um
+# through two long-wire buffers, and its pixel output flops saw 352 ps of
+# slew. Leaves are held to 30 um across.
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_CLUSTER_SIZE = 20
+
+# The builder still hangs some lone registers and clock gates on branch
+# buffers up to 140 um away: those get a buffer of their own beyond 40 um
+export OIT_CLOCK_REACH = 40
+
+# One scan input stayed 15 ps short of hold behind a plain port buffer
+export OIT_SCAN_PORT_BUFFER = HB4xp67_ASAP7_75t_L
+
+# In shift mode the reset synchronizers' flops missed removal by 84 ps at SS
+# against the tester's zero hold budget: three delay cells at each reset pin
+export OIT_RESET_PORT_DELAY = 3
+
+# Routing
+# Slew repair on the extracted design before the hold repair
+export OIT_ROUTE_REPAIR_DESIGN = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_layer_rc.tcl

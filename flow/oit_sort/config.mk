@@ -24,3 +24,17 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export SCAN_DOMAINS = core_clk {0 1 2 3}
+
+# Clock tree
+# The free registers' tree has 27 sinks across the whole partition, and
+# clustered by load alone, one leaf spanned 125 um and its far pins saw
+# 86 ps of slew. Leaves are held to 30 um across.
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_CLUSTER_SIZE = 20
+
+# The repair after the tree aims 20 ps past zero. Aimed at zero, the routed
+# sorter missed setup by 16 ps on the network's first stage.
+export OIT_SETUP_MARGIN = 20
+
+# One scan input stayed 12.6 ps short of hold behind a plain port buffer
+export OIT_SCAN_PORT_BUFFER = HB4xp67_ASAP7_75t_L

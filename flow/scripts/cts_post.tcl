@@ -100,6 +100,70 @@ foreach entry $::sram_clock_pins {
     [$best getName] $best_estimate $target]
 }
 
+# Far clock sinks
+# The tree builder hangs some lone registers and clock gates on a branch
+# buffer far from them, and at the top one such wire of 140 um gave a
+# register 352 ps of clock slew. Where a level sets OIT_CLOCK_REACH (um),
+# sinks farther than that from their tree buffer get a buffer of their own,
+# at the middle of each group of them.
+if {[info exists ::env(OIT_CLOCK_REACH)]} {
+  set reach [expr {$::env(OIT_CLOCK_REACH) * $units}]
+  set far_buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver == "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal] || [$master isBlock] || [string match BUF* [$master getName]] \
+          || [string match INV* [$master getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far [list $x $y [$inst getName]/[[$iterm getMTerm] getName] $iterm]
+      }
+    }
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] first_x first_y
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach / 2} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach sink $group {
+        lassign $sink x y pin iterm
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins $pin]
+      }
+      set location [list [expr {$sum_x / [llength $group] / double($units)}] \
+        [expr {$sum_y / [llength $group] / double($units)}]]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+        -location $location -buffer_name clkbuf_far_$far_buffers -net_name clknet_far_$far_buffers
+      [[lindex $group 0 3] getNet] setSigType CLOCK
+      incr far_buffers
+    }
+  }
+  utl::info FLW 937 "$far_buffers buffers for clock sinks beyond $::env(OIT_CLOCK_REACH) um"
+}
+
 detailed_placement
 estimate_parasitics -placement
 foreach entry $::sram_clock_pins {
@@ -114,6 +178,13 @@ foreach entry $::sram_clock_pins {
 # paths from one flop to the next need one delay each, and with buffers
 # alone hold repair ran out of its buffer allowance.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# A level whose routed setup came out a few ps short of the flow's own figure
+# asks here for a margin on the repair after the tree (OIT_SETUP_MARGIN, ps).
+# The floorplan's repair keeps the platform's zero.
+if {[info exists ::env(OIT_SETUP_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(OIT_SETUP_MARGIN)
+}
 repair_timing_helper
 detailed_placement
 check_placement

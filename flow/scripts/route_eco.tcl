@@ -31,7 +31,15 @@ set_propagated_clock [all_clocks]
 
 set hold [sta::worst_slack_cmd min]
 utl::info FLW 940 [format "routed hold slack %.1f ps" [expr {$hold * 1e12}]]
-if {$hold < 0} {
+
+# Slew repair on the extracted design, where a level asks for it
+# (OIT_ROUTE_REPAIR_DESIGN). Hold buffers and the setup repair's unbuffering
+# after global routing left the top with long nets over the partitions
+# driven by small cells, which only the extracted wires show in full.
+set repair_slew [expr {[info exists ::env(OIT_ROUTE_REPAIR_DESIGN)] && $::env(OIT_ROUTE_REPAIR_DESIGN)}]
+set slew_misses [expr {$repair_slew ? [sta::max_slew_violation_count] : 0}]
+utl::info FLW 943 "$slew_misses slew misses on the routed design"
+if {$hold < 0 || $slew_misses > 0} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -40,6 +48,9 @@ if {$hold < 0} {
 
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   global_route -start_incremental
+  if {$slew_misses > 0} {
+    repair_design -verbose
+  }
   repair_timing -hold -hold_margin 3 -verbose
   detailed_placement
   check_placement
@@ -70,5 +81,8 @@ if {$hold < 0} {
 
   extract_copy $copy $script $spef
   utl::info FLW 942 [format "hold slack after repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {$repair_slew} {
+    utl::info FLW 944 "[sta::max_slew_violation_count] slew misses after repair"
+  }
 }
 file delete $spef $copy $script

@@ -42,6 +42,16 @@ set_input_delay {*}$core -min 0 $controls
 set_input_delay {*}$ring -max 4000 -add_delay $controls
 set_input_delay {*}$ring -min 0 -add_delay $controls
 
+# A control reaches both domains, so its delay against one clock also times it
+# into the other domain's flops, where the register bridge's one-period bound
+# would hold ring_rst_n's 4 ns core-clock budget to 1 ns. Such a path crosses
+# between clocks that the tester drives at the same 10 ns period, so it is
+# bounded to one shift period instead.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through $controls -to [get_clocks ring_clk]
+
+# The same bound for a control's ring-clock delay at the core clock's flops
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -through $controls -to [get_clocks core_clk]
+
 # Register bridge
 # Ring to core: the clocks stay asynchronous in shift. The request toggle enters a three-flop
 # synchronizer and its held data are bounded to one core period, as in functional mode.

@@ -17,8 +17,14 @@ PROJECT_STAGES = {
     "FAST_LIB_FILES": ["All stages"],
     "SCAN_DOMAINS": ["place"],
     "SCAN_PARTITIONS": ["place"],
-    "SCAN_ASYNC_PORTS": ["place"],
+    "SCAN_ASYNC_PORTS": ["place", "cts"],
     "OIT_SDC": ["cts"],
+    "OIT_SIGNOFF_SDC": ["All stages"],
+    "OIT_SCAN_PORT_BUFFER": ["cts"],
+    "OIT_RESET_PORT_DELAY": ["cts"],
+    "OIT_SETUP_MARGIN": ["cts"],
+    "OIT_CLOCK_REACH": ["cts"],
+    "OIT_ROUTE_REPAIR_DESIGN": ["route"],
     # The floorplan's repair is setup only, so the hold margin acts from the clock tree on
     "HOLD_SLACK_MARGIN": ["cts", "grt"],
 }
