@@ -38,3 +38,9 @@ export OIT_SETUP_MARGIN = 20
 
 # One scan input stayed 12.6 ps short of hold behind a plain port buffer
 export OIT_SCAN_PORT_BUFFER = HB4xp67_ASAP7_75t_L
+
+# Routing
+# With the 20 ps margin after the tree, the routed sorter still came out
+# 14.7 ps short on 58 endpoints: setup is repaired again on the extracted
+# design, to a 10 ps margin
+export OIT_ROUTE_SETUP_MARGIN = 10

@@ -39,11 +39,20 @@ utl::info FLW 940 [format "routed hold slack %.1f ps" [expr {$hold * 1e12}]]
 set repair_slew [expr {[info exists ::env(OIT_ROUTE_REPAIR_DESIGN)] && $::env(OIT_ROUTE_REPAIR_DESIGN)}]
 set slew_misses [expr {$repair_slew ? [sta::max_slew_violation_count] : 0}]
 utl::info FLW 943 "$slew_misses slew misses on the routed design"
-if {$hold < 0 || $slew_misses > 0} {
+
+# Setup repair on the extracted design, where a level asks for a margin
+# (OIT_ROUTE_SETUP_MARGIN, ps). The sorter's setup came out 15 ps short
+# after routing, though the repair after the tree had met it.
+set setup [sta::worst_slack_cmd max]
+set repair_setup [expr {[info exists ::env(OIT_ROUTE_SETUP_MARGIN)] \
+  && $setup * 1e12 < $::env(OIT_ROUTE_SETUP_MARGIN)}]
+utl::info FLW 945 [format "routed setup slack %.1f ps" [expr {$setup * 1e12}]]
+
+if {$hold < 0 || $slew_misses > 0 || $repair_setup} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -51,15 +60,19 @@ if {$hold < 0 || $slew_misses > 0} {
   if {$slew_misses > 0} {
     repair_design -verbose
   }
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin $::env(OIT_ROUTE_SETUP_MARGIN) -verbose
+  }
   repair_timing -hold -hold_margin 3 -verbose
   detailed_placement
   check_placement
 
-  # Nets of every new or moved cell lose their wires and are routed again
+  # Nets of every new, moved or resized cell lose their wires and are routed again
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -80,7 +93,8 @@ if {$hold < 0 || $slew_misses > 0} {
   detailed_route {*}$::all_args
 
   extract_copy $copy $script $spef
-  utl::info FLW 942 [format "hold slack after repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  utl::info FLW 942 [format "hold slack after repair %.1f ps, setup %.1f ps" \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
   if {$repair_slew} {
     utl::info FLW 944 "[sta::max_slew_violation_count] slew misses after repair"
   }

@@ -25,6 +25,7 @@ PROJECT_STAGES = {
     "OIT_SETUP_MARGIN": ["cts"],
     "OIT_CLOCK_REACH": ["cts"],
     "OIT_ROUTE_REPAIR_DESIGN": ["route"],
+    "OIT_ROUTE_SETUP_MARGIN": ["route"],
     # The floorplan's repair is setup only, so the hold margin acts from the clock tree on
     "HOLD_SLACK_MARGIN": ["cts", "grt"],
 }
