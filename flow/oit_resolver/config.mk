@@ -46,6 +46,9 @@ export SCAN_ASYNC_PORTS = core_rst_n ring_rst_n
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_CLUSTER_SIZE = 20
 
+# Each side of the sorter gets a register tree of its own
+export OIT_CLOCK_SPLIT = u_sort
+
 # The builder still hangs some lone registers and clock gates on branch
 # buffers up to 140 um away: those get a buffer of their own beyond 40 um
 export OIT_CLOCK_REACH = 40

@@ -87,6 +87,51 @@ if {$reset_delays > 0} {
   utl::info FLW 935 "$reset_delays delay cells behind each of $::env(SCAN_ASYNC_PORTS)"
 }
 
+# Clock regions either side of a tall partition
+# At the top the sorter stands in the middle of the die, 135 um tall, with
+# only the 12 um strips above and below it. The tree builder joined sinks on
+# both sides of it in one branch, whose wire then went round the sorter: with
+# global routing's parasitics such a register was clocked 300 ps late at FF,
+# and hold repair met 1,068 misses. Where a level names that partition in
+# OIT_CLOCK_SPLIT, the registers and clock gates on each side of its centre
+# line move onto a net of their own, driven by a buffer in the north strip,
+# and the tree builder grows each side from there. The same placement read
+# 185 hold misses, the worst at -74 ps.
+if {[info exists ::env(OIT_CLOCK_SPLIT)]} {
+  set splitter [[$block findInst $::env(OIT_CLOCK_SPLIT)] getBBox]
+  set middle [expr {([$splitter xMin] + [$splitter xMax]) / 2}]
+  set strip_y [expr {([$splitter yMax] + [[$block getCoreArea] yMax]) / 2}]
+  set region_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set root [[$block findBTerm core_clk] getNet]
+  foreach side {west east} {
+    set region_buffer($side) [odb::dbInst_create $block $region_master clkbuf_region_$side]
+    set region_net($side) [odb::dbNet_create $block clknet_region_$side]
+    $region_net($side) setSigType CLOCK
+    [$region_buffer($side) findITerm A] connect $root
+    [$region_buffer($side) findITerm Y] connect $region_net($side)
+    set region_x($side) 0
+    set region_sinks($side) 0
+  }
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [string match clkbuf_region_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set side [expr {$x < $middle ? "west" : "east"}]
+    $iterm disconnect
+    $iterm connect $region_net($side)
+    set region_x($side) [expr {$region_x($side) + $x}]
+    incr region_sinks($side)
+  }
+  foreach side {west east} {
+    set x [expr {$region_sinks($side) > 0 ? $region_x($side) / $region_sinks($side) : $middle}]
+    $region_buffer($side) setLocation $x $strip_y
+    $region_buffer($side) setPlacementStatus PLACED
+    utl::info FLW 938 "$region_sinks($side) clock sinks on the $side side of $::env(OIT_CLOCK_SPLIT)"
+  }
+}
+
 # Clock wires are estimated on M5, where the tree is routed. The platform's
 # default of 51 ohm/um is more than twice that layer's resistance.
 set_wire_rc -clock -layer M5

@@ -24,6 +24,7 @@ PROJECT_STAGES = {
     "OIT_RESET_PORT_DELAY": ["cts"],
     "OIT_SETUP_MARGIN": ["cts"],
     "OIT_CLOCK_REACH": ["cts"],
+    "OIT_CLOCK_SPLIT": ["cts"],
     "OIT_ROUTE_REPAIR_DESIGN": ["route"],
     "OIT_ROUTE_SETUP_MARGIN": ["route"],
     # The floorplan's repair is setup only, so the hold margin acts from the clock tree on
