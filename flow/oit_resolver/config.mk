@@ -64,6 +64,11 @@ export OIT_RESET_PORT_DELAY = 3
 # Slew repair on the extracted design before the hold repair
 export OIT_ROUTE_REPAIR_DESIGN = 1
 
+# Hold is repaired to 15 ps past zero. Flat timing across the levels read
+# the banks' return paths up to 16 ps worse at FF than the top's own run on
+# the partitions' views, and 345 of them below zero.
+export OIT_ROUTE_HOLD_MARGIN = 15
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_layer_rc.tcl
 

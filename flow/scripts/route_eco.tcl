@@ -48,7 +48,10 @@ set repair_setup [expr {[info exists ::env(OIT_ROUTE_SETUP_MARGIN)] \
   && $setup * 1e12 < $::env(OIT_ROUTE_SETUP_MARGIN)}]
 utl::info FLW 945 [format "routed setup slack %.1f ps" [expr {$setup * 1e12}]]
 
-if {$hold < 0 || $slew_misses > 0 || $repair_setup} {
+# A level may aim hold past zero (OIT_ROUTE_HOLD_MARGIN, ps)
+set hold_target [expr {[info exists ::env(OIT_ROUTE_HOLD_MARGIN)] ? $::env(OIT_ROUTE_HOLD_MARGIN) : 0}]
+
+if {$hold * 1e12 < $hold_target || $slew_misses > 0 || $repair_setup} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -63,7 +66,7 @@ if {$hold < 0 || $slew_misses > 0 || $repair_setup} {
   if {$repair_setup} {
     repair_timing -setup -setup_margin $::env(OIT_ROUTE_SETUP_MARGIN) -verbose
   }
-  repair_timing -hold -hold_margin 3 -verbose
+  repair_timing -hold -hold_margin [expr {$hold_target + 3}] -verbose
   detailed_placement
   check_placement
 

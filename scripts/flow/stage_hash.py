@@ -27,6 +27,7 @@ PROJECT_STAGES = {
     "OIT_CLOCK_SPLIT": ["cts"],
     "OIT_ROUTE_REPAIR_DESIGN": ["route"],
     "OIT_ROUTE_SETUP_MARGIN": ["route"],
+    "OIT_ROUTE_HOLD_MARGIN": ["route"],
     # The floorplan's repair is setup only, so the hold margin acts from the clock tree on
     "HOLD_SLACK_MARGIN": ["cts", "grt"],
 }
