@@ -67,6 +67,30 @@ if {$hold * 1e12 < $hold_target || $slew_misses > 0 || $repair_setup} {
     repair_timing -setup -setup_margin $::env(OIT_ROUTE_SETUP_MARGIN) -verbose
   }
   repair_timing -hold -hold_margin [expr {$hold_target + 3}] -verbose
+
+  # Endpoints that the hold repair leaves
+  # repair_timing can stop on an endpoint that no buffer it tries will mend
+  # (RSZ-0064): the sorter kept one scan input at -1.1 ps that way. Each
+  # register pin still below the target gets one delay cell of its own, where
+  # its setup slack leaves 50 ps to spare.
+  set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+  # The endpoints' names are taken first: a later timing query frees the path objects
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $hold_target] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set stuck 0
+  foreach name $endpoints {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin slack_max] < 50} {
+      continue
+    }
+    insert_buffer -buffer_cell [get_name $delay_cell] -load_pins $pin \
+      -buffer_name hold_endpoint_$stuck -net_name hold_endpoint_net_$stuck
+    incr stuck
+  }
+  utl::info FLW 946 "$stuck delay cells at endpoints that the hold repair left"
   detailed_placement
   check_placement
 
