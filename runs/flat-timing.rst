@@ -177,3 +177,44 @@ Limits of the comparison
   flat timing, and over the top's own registers in its sign-off run. In ``sta`` the mean
   also takes in the 36 SRAM clock pins, which sign-off leaves out.
 - ``crossing`` joins the timer's own groups, keeping the worst path of each endpoint.
+
+First run on the whole design
+-----------------------------
+
+``make flat-timing TOP_RUN=build/so/top_full1`` linked the first-pass top of the first full
+sign-off run with the bank's sign-off run after the check-arming change and the sorter's
+first-pass run, in both modes at SS and FF (four ``sta`` sessions of about two minutes,
+95,530 cells, every driver annotated). It fails: 1,003 endpoints are below zero. The
+groups where flat timing and a level's own run differ by more than 5 ps (37) are listed in
+``build/flat_first/top``; the ones that matter are these.
+
+.. list-table:: Flat against own, func mode
+   :header-rows: 1
+
+   * - Corner, group, check
+     - Flat
+     - Own run
+     - Cause
+   * - SS, top, hold
+     - -56.3 ps
+     - -11.1 ps
+     - flat's port budgets count from the mean over every register of the die (519 ps at SS),
+       the top's run from its own registers' mean
+   * - FF, crossing, hold
+     - -14.3 ps, 345 endpoints
+     - passes at those endpoints
+     - the banks' return paths into the top's register stage, read through the banks'
+       timing views in the top's own run
+   * - SS, top, setup
+     - -22.8 ps
+     - -53.7 ps
+     - the lane 3 clock gate's enable, as above, counted against a different mean
+   * - SS, u_sort, hold
+     - +17.1 ps
+     - -12.6 ps
+     - the sorter's scan input, with the top's chain driving it
+
+The partitions' internal setup reads 150 to 340 ps better flat than in their own runs,
+because the top drives their inputs later than the partitions' port budgets assume. The
+top's routed hold repair now aims 15 ps past zero for the return paths
+(``OIT_ROUTE_HOLD_MARGIN``), which has not yet been routed.

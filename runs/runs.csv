@@ -17,3 +17,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-23-place-3,4aaf7fd,oit_resolver,placement,0.0,0.0,,,,,92153,,placed on the routed partitions' views (6_final variant) and in CI on the placed views (3_place variant): WNS 0 after the place repair in both; the -402 ps of 2026-12-22-place-2 came with the flow's own abstracts
 2026-12-23-signoff-1,687eb0e,oit_resolver,signoff (full),-53.7,-310.8,-16.9,0,1,1384,92153,,first full sign-off run: drc lvs equiv crossings coverage mutants pass; gatesim failed on checks armed by a random-start reset pulse (fixed in abfd7ae); one router marker on M5; levels failed on RTL edited during the run; see reports/oit_resolver-signoff-full1.txt
 2026-12-23-signoff-2,abfd7ae,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,SIGNOFF PASS again after the simulation-only RTL change (netlist identical apart from source-line attributes; stamps rewritten by hand)
+2026-12-23-flat-1,b991da8,all,flat timing,-22.8,,-56.3,,,,,95530,first flat run on the first-pass netlists: fails with 1003 endpoints below zero; see flat-timing.rst
+2026-12-23-route-2,2bcbc60,oit_sort,route (flow),1.5,,-1.7,0,,,,,route ECO repaired setup from -12.1 to +1.5 ps in the flow's extraction (227 cells resized); hold -1.7 ps; not signed off
+2026-12-23-route-3,3375263,oit_resolver,route (stopped),,,,0,39,,,,second pass: region clock trees and the new grid; detailed routing left 39 markers (29 M6 shorts at partition edges) and the route ECO stopped with ORD-2018 reading its parasitics

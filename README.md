@@ -16,16 +16,17 @@ their tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Every level has been taken through the clock tree and routing at full size: four banks
-with 36 SRAM macros, the 16-input sorter and the top. The bank partition is signed off
-(SIGNOFF PASS, flow of commit 4aaf7fd). The sorter is routed to GDS and fails on setup
-by 16 ps, on hold at one scan input and on clock slew at 13 pins. The top is routed to a
-GDS that holds both partitions (flow of commit d0a9c87), and a partial sign-off run of it
-(slack, clocks, electrical, grid, IR drop) fails on setup (-53.7 ps), hold, clock slew,
-port skew, data slew and IR drop (6.95% on VDD, 12.4% on VSS). The design as a whole is
-therefore not signed off. Figures below come from commit 4aaf7fd (flow, routing, sign-off of the
-partitions) and commit b6418b8 (RTL, bench, coverage and mutants; the RTL is unchanged
-since). `make test` runs the checks that CI makes (see Commands).
+Every level has a GDS from the first pass. The bank is signed off (SIGNOFF PASS, flow of
+commit 4aaf7fd, run again on the RTL of commit abfd7ae). The top's first full sign-off run
+(runs/reports/oit_resolver-signoff-full1.txt, flow of commit 687eb0e) passed drc, lvs,
+equivalence, crossings, grid, coverage and mutants, and failed slack, clocks, electrical,
+IR drop, one routing marker, gatesim (fixed since in the RTL's simulation checks) and
+levels. The second pass (runs/second-pass.rst) rebuilt the top's power grid, shift-mode
+constraints and clock tree and repaired the sorter's setup on its routed database, but
+the top's second route stopped in its route ECO, so those fixes have no sign-off figure
+yet. RTL freeze is declared at commit dd207fa (the lane registers load every cycle); later
+RTL changes need a reason from a report, a review or a failing test. The design as a whole
+is not signed off. Figures below come from the commits named in each row.
 
 Closed:
 - Bank partition: `signoff run` passes in both modes at SS, TT and FF, with +50 ps setup,
