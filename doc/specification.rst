@@ -105,7 +105,11 @@ reset (``DFFASRHQNx1``) that take the pin low at once and release it on the seco
 edge, followed by two plain flops that resample it. The logic therefore sees a reset that
 both asserts and releases on its own clock edges, and no flop outside the synchronizers
 ever sees an asynchronous edge. ``test_mode`` takes the pin straight to the resample
-flops, so the reset can be controlled by the tester.
+flops, so the reset can be controlled by the tester. The core reset's synchronizer in
+``core_clk`` has three copies of its last resample flop, all loaded from the first: one
+resets the logic, one gates ``quad_ready`` on the west edge and one gates ``pix_valid`` on
+the east edge, so that each gating flop can stand by its pin. The copies switch on the same
+edges, so the ports see the same reset as the logic.
 
 .. list-table:: Reset timing in one domain (edges of that domain's clock)
    :header-rows: 1

@@ -7,6 +7,7 @@ module oit_input
 (
   input  logic                  core_clk,
   input  logic                  core_reset,
+  input  logic                  port_reset,     // a copy of core_reset that switches with it
   input  logic                  scan_en,
 
   // Quad link
@@ -70,7 +71,7 @@ module oit_input
 
   // Handshake
   assign handshake = quad_valid & ready;
-  assign quad_ready = ready & ~core_reset;
+  assign quad_ready = ready & ~port_reset;
   assign last_taken = handshake & quad_last;
 
   // Lane check: lane i must carry x[0] = i mod 2 and y[0] = i div 2

@@ -4,6 +4,7 @@ module oit_pixel_out
 (
   input  logic               core_clk,
   input  logic               core_reset,
+  input  logic               port_reset,     // a copy of core_reset that switches with it
   input  logic               scan_en,
 
   // Sorter
@@ -64,7 +65,7 @@ module oit_pixel_out
   end
 
   // Pixel 1023 is the last of its tile
-  assign pix_valid = second_valid & ~core_reset;
+  assign pix_valid = second_valid & ~port_reset;
   assign tile_done = second_valid & (&pix_index);
 
 endmodule

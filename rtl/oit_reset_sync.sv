@@ -1,17 +1,22 @@
 // Reset synchronizer. Two flops with asynchronous set and reset take the pin at once and release it on the clock;
 // two plain flops then resample it, so the reset that logic sees also asserts on a clock edge.
-module oit_reset_sync (
-  input  logic clk,
-  input  logic rst_pin_n,
-  input  logic test_mode,
-  output logic rst
+// COPIES > 1 gives the second resample flop copies that switch on the same edge, so that a
+// port's reset gating can stand by its port: rst[0] is the reset of the logic.
+module oit_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_pin_n,
+  input  logic              test_mode,
+  output logic [COPIES-1:0] rst
 );
 
   logic hold_first;
   logic hold_second;
   logic held_n;
   logic resample_first_n;
-  logic resample_second_n;
+  // Synthesis would merge the copies into one flop
+  (* keep *) logic [COPIES-1:0] resample_second_n;
 
   // Asynchronous assertion: the first flop is reset and the second set, so the
   // second flop's QN is the active-low output without an inverter between stages
@@ -36,7 +41,7 @@ module oit_reset_sync (
 
   always_ff @(posedge clk) begin
     resample_first_n <= held_n;
-    resample_second_n <= resample_first_n;
+    resample_second_n <= {COPIES{resample_first_n}};
   end
 
   assign rst = ~resample_second_n;

@@ -46,16 +46,21 @@ module oit_resolver
 
   // Reset synchronizers
   logic core_reset;
+  logic quad_reset;
+  logic pix_reset;
   logic ring_reset;
   logic core_reset_ring;
   logic ring_reset_core;
   logic partition_rst_n;
 
-  oit_reset_sync u_core_reset (
+  // The core reset's last stage has two copies, which gate quad_ready on the west edge and
+  // pix_valid on the east edge. One flop between the two edges left both ports short of
+  // their budgets after global routing (quad_ready -87 ps, pix_valid -38 ps at SS).
+  oit_reset_sync #(.COPIES(3)) u_core_reset (
     .clk       (core_clk),
     .rst_pin_n (core_rst_n),
     .test_mode (test_mode),
-    .rst       (core_reset)
+    .rst       ({pix_reset, quad_reset, core_reset})
   );
 
   oit_reset_sync u_ring_reset (
@@ -95,6 +100,7 @@ module oit_resolver
   oit_input u_input (
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .port_reset      (quad_reset),
     .scan_en         (scan_en),
     .quad_valid      (quad_valid),
     .quad_ready      (quad_ready),
@@ -331,6 +337,7 @@ module oit_resolver
   oit_pixel_out u_pixel_out (
     .core_clk   (core_clk),
     .core_reset (core_reset),
+    .port_reset (pix_reset),
     .scan_en    (scan_en),
     .sort_valid (sort_pix_valid),
     .sort_index (sort_pix_index),

@@ -32,9 +32,19 @@ export DIE_AREA = 0 0 588.6 159.348
 export CORE_AREA = 1.08 1.08 587.52 158.268
 export FOOTPRINT_TCL = $(FLOW_DIR)/oit_resolver/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
+# The channel straps' ends are cut back from the partitions' signal pins
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_top_post.tcl
+
+# Timing repair at the top: no VT swap of critical cells. That last pass
+# swapped five BUFx3 on the quad lanes for HB3xp67 delay cells, which the
+# platform bars, and took setup from -118 to -466 ps after global routing in
+# the second pass.
+export SKIP_CRIT_VT_SWAP = 1
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# The lane registers go down in the north strip before global placement: see the file
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/oit_resolver/lanes.tcl
 export SCAN_DOMAINS = core_clk {12} ring_clk {13}
 export SCAN_PARTITIONS = u_bank0 0 2 u_bank1 2 2 u_sort 4 4 u_bank2 8 2 u_bank3 10 2
 export SCAN_ASYNC_PORTS = core_rst_n ring_rst_n

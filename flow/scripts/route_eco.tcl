@@ -25,8 +25,11 @@ proc extract_copy {copy script spef} {
 }
 extract_copy $copy $script $spef
 
-set ::clock_tree_built 1
-source $::env(OIT_SDC)
+# The session holds the constraints that the flow wrote after the tree, with
+# the port delays counted from the registers' mean clock arrival there. They
+# are not sourced again: the routed mean picks another reference register,
+# the new input delays replace those with the old reference pin, and OpenSTA
+# then stops with ORD-2018 on the deleted pin (the top's second pass).
 set_propagated_clock [all_clocks]
 
 set hold [sta::worst_slack_cmd min]
