@@ -8,7 +8,7 @@ oit_bank,excepted_endpoints,0
 oit_bank,exceptions,4
 oit_bank,hold_slack_ns,0.000276
 oit_bank,period_ns,1
-oit_bank,power_mw,58.0657
+oit_bank,power_mw,58.067
 oit_bank,setup_slack_ns,0.049951
 oit_bank,synth_cells,6864
 oit_bank,timed_endpoints,13120
