@@ -15,8 +15,7 @@ module oit_reset_sync #(
   logic hold_second;
   logic held_n;
   logic resample_first_n;
-  // Synthesis would merge the copies into one flop
-  (* keep *) logic [COPIES-1:0] resample_second_n;
+  logic [COPIES-1:0] resample_second_n;
 
   // Asynchronous assertion: the first flop is reset and the second set, so the
   // second flop's QN is the active-low output without an inverter between stages
@@ -41,7 +40,13 @@ module oit_reset_sync #(
 
   always_ff @(posedge clk) begin
     resample_first_n <= held_n;
-    resample_second_n <= {COPIES{resample_first_n}};
+  end
+
+  // Synthesis merges equal flops; keep on each copy's process holds them apart
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+    (* keep *) always_ff @(posedge clk) begin
+      resample_second_n[i] <= resample_first_n;
+    end
   end
 
   assign rst = ~resample_second_n;
