@@ -21,3 +21,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-23-route-2,2bcbc60,oit_sort,route (flow),1.5,,-1.7,0,,,,,route ECO repaired setup from -12.1 to +1.5 ps in the flow's extraction (227 cells resized); hold -1.7 ps; not signed off
 2026-12-23-route-3,3375263,oit_resolver,route (stopped),,,,0,39,,,,second pass: region clock trees and the new grid; detailed routing left 39 markers (29 M6 shorts at partition edges) and the route ECO stopped with ORD-2018 reading its parasitics
 2026-12-23-signoff-3,5612dd3,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,SIGNOFF PASS on the bank rerouted with the current route ECO (flow extraction: hold -0.1 ps after repair; sign-off +0.28 ps)
+2026-12-23-signoff-4,5612dd3,oit_sort,signoff,0.3,0.0,-1.6,0,0,6867,12748,,sorter rebuilt with the route ECO's setup repair: setup met (+0.3 ps); hold -1.6 ps at SS on scan_in[3]; clock slew 83.4 ps on the pixel counter's 13 gated clock pins; everything else passes
