@@ -61,11 +61,14 @@ if {$hold * 1e12 < $hold_target || $slew_misses > 0 || $repair_setup} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   global_route -start_incremental
+  # Slew repair with the platform's cells only: with the hold delay cells
+  # allowed, it drove a 44 fF net over the top's channel from an HB1xp67
+  # (1,045 ps of slew, setup -169 ps after the repair)
   if {$slew_misses > 0} {
     repair_design -verbose
   }
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   if {$repair_setup} {
     repair_timing -setup -setup_margin $::env(OIT_ROUTE_SETUP_MARGIN) -verbose
   }
