@@ -22,3 +22,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-23-route-3,3375263,oit_resolver,route (stopped),,,,0,39,,,,second pass: region clock trees and the new grid; detailed routing left 39 markers (29 M6 shorts at partition edges) and the route ECO stopped with ORD-2018 reading its parasitics
 2026-12-23-signoff-3,5612dd3,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,SIGNOFF PASS on the bank rerouted with the current route ECO (flow extraction: hold -0.1 ps after repair; sign-off +0.28 ps)
 2026-12-23-signoff-4,5612dd3,oit_sort,signoff,0.3,0.0,-1.6,0,0,6867,12748,,sorter rebuilt with the route ECO's setup repair: setup met (+0.3 ps); hold -1.6 ps at SS on scan_in[3]; clock slew 83.4 ps on the pixel counter's 13 gated clock pins; everything else passes
+2026-12-23-grt-6,scratch,oit_resolver,global route (scratch),-52.5,-105.4,,0,,,,,lane registers placed and no critical VT swap, on the old RTL: quad_ready -87 ps and pix_valid -38 ps left (scratch variant t3; see third-pass.rst)
+2026-12-23-grt-7,b5ba102,oit_resolver,global route,-1.1,-1.1,0.3,0,,,,7218,lanes, reset copies, no critical VT swap, strap ends cut back: one endpoint (scan_out[1]) short
+2026-12-23-route-5,b5ba102,oit_resolver,route (flow),-169.1,-463.0,15.3,0,0,,,,detailed route left no marker; the route ECO's slew repair used an HB1xp67 as a long-wire buffer (fixed in e451fd0)
