@@ -62,11 +62,21 @@ if {$hold * 1e12 < $hold_target || $slew_misses > 0 || $repair_setup} {
   }
 
   global_route -start_incremental
-  # Slew repair with the platform's cells only: with the hold delay cells
-  # allowed, it drove a 44 fF net over the top's channel from an HB1xp67
-  # (1,045 ps of slew, setup -169 ps after the repair)
+  # Slew repair builds long-wire buffers from the hold delay cells even while
+  # the platform bars them: at the top one HB1xp67 drove 44 fF at 1,045 ps of
+  # slew into the sorter's return input, and setup read -169 ps after the
+  # repair. Each delay cell that it adds becomes a BUFx4f of the same threshold.
   if {$slew_misses > 0} {
     repair_design -verbose
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $before [$inst getName]] && [regexp {^HB\dxp67_ASAP7_75t_(\w+)$} $master -> flavor]} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavor]
+        incr swapped
+      }
+    }
+    utl::info FLW 947 "$swapped delay cells from the slew repair made buffers"
   }
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   if {$repair_setup} {
