@@ -78,7 +78,8 @@ First review
        top.
      - ``signoff`` ir at every level; the project's sum of partition and top drops
        (``make ir-sum``)
-     - partitions run: bank 0.53%, sorter 0.12%; top and sum not run yet
+     - passed on the third pass (runs/third-pass.rst): bank 0.57%, sorter 0.13%, top
+       2.14% (sign-off ir), partition plus top at most 2.71% against 3% (``make ir-sum``)
    * - DR8
      - M6 and M8 are both horizontal, so top M8 straps land on partition M6 supply pins only
        about a third of the time.
@@ -86,8 +87,8 @@ First review
      - M7 straps over every partition, joined to each M6 pin at the platform's cut pitch.
      - ``signoff`` grid and ir at the top; count of partition M6 pins reached by a via
        (``make targets-final``)
-     - via count on the placed top: all 202 partition M6 supply pins take an M7 via;
-       routed top not run yet
+     - passed on the routed third-pass top: all 202 partition M6 supply pins take an M7
+       via (7,589 vias, ``make targets-final``); sign-off grid and ir pass
 
 Second review
 -------------

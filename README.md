@@ -16,70 +16,69 @@ their tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Every level has a GDS from the first pass. The bank is signed off (SIGNOFF PASS, flow of
-commit 4aaf7fd, run again on the RTL of commit abfd7ae). The top's first full sign-off run
-(runs/reports/oit_resolver-signoff-full1.txt, flow of commit 687eb0e) passed drc, lvs,
-equivalence, crossings, grid, coverage and mutants, and failed slack, clocks, electrical,
-IR drop, one routing marker, gatesim (fixed since in the RTL's simulation checks) and
-levels. The second pass (runs/second-pass.rst) rebuilt the top's power grid, shift-mode
-constraints and clock tree and repaired the sorter's setup on its routed database, but
-the top's second route stopped in its route ECO, so those fixes have no sign-off figure
-yet. RTL freeze is declared at commit dd207fa (the lane registers load every cycle); later
-RTL changes need a reason from a report, a review or a failing test. The design as a whole
-is not signed off. Figures below come from the commits named in each row.
+Third pass (runs/third-pass.rst). Every level has a GDS and a full sign-off run on the
+current RTL; the design as a whole is not signed off. RTL freeze was declared at commit
+dd207fa; one change since, with its reason from a timing report: the core reset's last
+stage has a copy for each of the two reset-gated ports (commit 5612dd3, keep fixed in
+b5ba102). Figures below come from the commits and runs named in each row.
+
+- Bank: SIGNOFF PASS (flow of commit 5612dd3).
+- Sorter: everything passes but hold (-1.6 ps at SS on one scan input) and clock slew
+  (83.4 ps on the pixel counter's 13 gated clock pins) (flow of commit 5612dd3).
+- Top: routed with no marker (flow of commit b5ba102). Its sign-off run passed drc, lvs,
+  equivalence, crossings, grid, IR drop (top 2.14%, sum with each partition at most
+  2.71% against 3%), hold in every mode and corner, clock slew, removal, power, coverage,
+  bench, gatesim and mutants. It fails setup (-169 ps on 5 endpoints), slew and
+  capacitance, all behind long-wire buffers that the route ECO built from delay cells;
+  the ECO is fixed since (commit after b5ba102, tried in a scratch route, not signed
+  off). Port skew (69 ps at SS against 50) and the scan outputs' functional budget
+  (-24 ps) are open too.
 
 Closed:
-- Bank partition: `signoff run` passes in both modes at SS, TT and FF, with +50 ps setup,
-  +0.3 ps hold, 0.53% static IR drop, no DRC marker, LVS, gatesim, equivalence and
-  mutants ([runs/reports/oit_bank-signoff.txt](runs/reports/oit_bank-signoff.txt)).
-- Sorter: everything but slack and clock slew passes, DRC, LVS, IR drop, gatesim and
-  equivalence included ([runs/reports/oit_sort-signoff.txt](runs/reports/oit_sort-signoff.txt)).
-- Clock trees of our own design at the partitions: SRAM clock pins fed from their own
-  buffers on the register tree, hold repair after routing on the extracted design
-  ([runs/bank-clock-tree.rst](runs/bank-clock-tree.rst), [runs/first-pass.rst](runs/first-pass.rst)).
-- The project's own checks: scan shift simulation through every chain (passes at every
-  level placed, and on the routed bank and sorter), the four-state reset run, the routed
-  target checks (Vt share, layers, partition supply vias, clock trees, summed IR drop) and
-  the flat timing script, each seen failing on a bad input.
-- `signoff` lock, design, bench, coverage and mutants at every level, and `signoff --early`
-  at every level on its placed database.
+- Bank partition: `signoff run` passes in both modes at SS, TT and FF, with +50.0 ps
+  setup, +0.28 ps hold, DRC, LVS, gatesim, equivalence, IR drop and mutants
+  ([runs/reports/oit_bank-signoff.txt](runs/reports/oit_bank-signoff.txt)).
+- Sorter setup at SS (+0.3 ps) and everything else in its run but hold and clock slew
+  ([runs/reports/oit_sort-signoff.txt](runs/reports/oit_sort-signoff.txt)).
+- Top: clean detailed route (the channel straps no longer end in front of partition
+  pins), hold, reset removal in shift mode, clock slew, static IR drop and the summed
+  drop (DR7), the partition supply vias (DR8), and the top's setup after global routing
+  (-1.1 ps on one endpoint, from -466 ps in the second pass)
+  ([runs/reports/oit_resolver-signoff.txt](runs/reports/oit_resolver-signoff.txt)).
+- The project's own checks on the routed third pass: scan shift through every chain at
+  every level, the target check (`make targets-final`), the summed IR drop
+  (`make ir-sum`), and the clock report; each was seen failing on a bad input.
 
 Open (each in [signoff/pending](signoff/pending)):
-- Sorter setup, -16.1 ps at SS on 117 endpoints into the network's first stage.
-- Sorter hold on `scan_in[2]`, -12.6 ps at SS, which the hold repair does not move.
-- Sorter clock slew, 85.8 ps at TT on the pixel counter's 13 clock pins, against 60 ps.
-- The top, from its partial sign-off run: setup -53.7 ps at SS (12 endpoints into the
-  input stage's clock gates), hold -16.9 ps at FF on 20 quad inputs, the reset pins in
-  shift mode (-3.76 ns against the tester budget), 352 ps clock slew in the pixel output
-  stage, 113.7 ps port skew, 113 data pins over the slew limit and IR drop of 6.95% (VDD)
-  and 12.4% (VSS) against 2.25% ([runs/reports/oit_resolver-signoff-partial.txt](runs/reports/oit_resolver-signoff-partial.txt)).
-- The top's full sign-off run, flat timing across the levels and the summed IR drop are
-  not run yet (DR7 and DR8 stay open with them).
-- RTL freeze is not declared yet, because the top's timing may still call for a change.
-- The second drop-count revision and the forwarding change of the later revisions are
-  not built.
+- Top setup -169.1 ps, slew (114 pins) and capacitance (33 pins), from delay cells used
+  as long-wire buffers by the route ECO's slew repair. The fix (each such cell becomes a
+  BUFx4f) is committed and was run in a scratch route only.
+- Top port skew: 69.0 ps at SS and 50.8 ps at TT against 50 ps (141 and 9 of 590 port
+  registers).
+- Top scan outputs in functional mode: -24.0 ps on 5 outputs against their 0.5 ns budget.
+- Sorter hold -1.6 ps at SS on `scan_in[3]`; sorter clock slew 83.4 ps on 13 pins.
+- Flat timing across the levels on the third-pass netlists (see runs/flat-timing.rst).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed | 1.0 ns | bank +50.0 ps, sorter -16.1 ps (open), top -53.7 ps (open) | 2026-12-23-route-4 (bank), 2026-12-23-route-1 (sorter), commit 4aaf7fd |
-| Hold at SS, TT and FF | no miss | bank +0.3 ps at FF, sorter -12.6 ps at SS, top -16.9 ps at FF (open) | as above |
-| Static IR drop | 0.75% per partition, 2.25% at the top | bank 0.53%, sorter 0.12%, top 6.95% VDD and 12.4% VSS (open) | as above |
-| DRC, LVS | no class beyond a stock block's | bank and sorter pass | as above |
-| Clock pin slew at TT | at most 60 ps | bank passes, sorter 85.8 ps at 13 pins, top 352 ps at 34 pins (open) | as above |
-| Clock skew | recorded | bank 54 ps, sorter 48 ps | as above |
-| Tile time | at most 4,200 cycles | 4,143 | bench `+test=workload`, commit b6418b8 |
-| Append rate | 1,024 quads in at most 1,024 cycles | 1,024 | bench `+test=workload`, commit b6418b8 |
-| Slot end to pixel | fixed, at most 24 cycles | 22, by RTL assertion in every run | bench, commit b6418b8 |
+| Core clock at SS, routed | 1.0 ns | bank +50.0 ps, sorter +0.3 ps, top -169.1 ps (open) | 2026-12-23-signoff-3, -4, -5 |
+| Hold at SS, TT and FF | no miss | bank +0.28 ps, sorter -1.6 ps at SS (open), top passes | as above |
+| Static IR drop | 0.75% per partition, 2.25% at the top, 3% summed | bank 0.57%, sorter 0.13%, top 2.14%, summed at most 2.71% | as above, `make ir-sum` |
+| DRC, LVS | no class beyond a stock block's | bank, sorter and top pass | as above |
+| Clock pin slew at TT | at most 60 ps | bank and top pass, sorter 83.4 ps at 13 pins (open) | as above |
+| Port skew | 50 ps | bank and sorter pass, top 69.0 ps at SS (open) | as above |
+| Clock skew | recorded | top 185.7 ps at SS (registers 453 to 638 ps) | `make clock-report`, commit b5ba102 |
+| Tile time | at most 4,200 cycles | 4,143 | bench `+test=workload`, every sign-off run |
+| Append rate | 1,024 quads in at most 1,024 cycles | 1,024 | bench `+test=workload`, every sign-off run |
+| Slot end to pixel | fixed, at most 24 cycles | 22, by RTL assertion in every run | bench |
 | Bank utilization, aspect | 46%, near square | 44.4% placed, 1.00 | 2026-12-22-place-2 |
 | Sorter utilization, aspect | 50%, about 1.4:1 | 51.2% placed, 1.40 | 2026-12-22-place-2 |
-| Top channels and strips | at most 12 um | 11.90 to 11.99 um | top floorplan, commit 4aaf7fd |
-| SLVT share | at most 32% per level | bank 11.1% routed, sorter 20.1% and top 3.1% placed | runs/target-checks.rst, 2026-12-22-place-2 |
-| Routing layers | partitions M2 to M6, top to M7 | bank routed on M2 to M6 | runs/target-checks.rst |
-| Cells | about 111,000 placed | 86,621 routed in the partitions (4 x 8,521 + 52,537) and about 6,000 at the top | commit 4aaf7fd |
-| Coverage | 90% of lines and branches | passed at every level | `signoff --only coverage`, commit b6418b8 |
-| Mutants | 26 of 30, 14 of 20 in control | passed at every level | `signoff --only mutants`, commit b6418b8 |
+| Top channels and strips | at most 12 um | 11.90 to 11.99 um | top floorplan, commit b5ba102 |
+| SLVT share, routing layers | at most 32%; partitions M2 to M6, top to M7 | pass at every level | `make targets-final`, commit b5ba102 |
+| Coverage | 90% of lines and branches | passed at every level | sign-off runs above |
+| Mutants | 26 of 30, 14 of 20 in control | passed at every level | sign-off runs above |
 
 Records of the runs are in [runs/](runs/runs.csv), and the sign-off figures that
 `signoff --record` writes are in [runs/signoff.csv](runs/signoff.csv).
