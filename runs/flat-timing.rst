@@ -218,3 +218,40 @@ The partitions' internal setup reads 150 to 340 ps better flat than in their own
 because the top drives their inputs later than the partitions' port budgets assume. The
 top's routed hold repair now aims 15 ps past zero for the return paths
 (``OIT_ROUTE_HOLD_MARGIN``), which has not yet been routed.
+
+Third pass
+----------
+
+``make flat-timing`` on the three third-pass sign-off runs (bank and sorter of flow commit
+5612dd3, top of b5ba102; 2026-12-23-flat-2) fails: 53 endpoints below zero. Where it
+disagrees with the levels' own runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check, corner
+     - Flat
+     - Level's own run
+     - Worst path in the flat run
+   * - crossing, setup, SS
+     - -273.5 ps, 18 endpoints
+     - top -169.1 ps
+     - ``g_return[3].u_return.sort_data[197]`` into the sorter (the delay-cell wire buffer)
+   * - top, setup, SS
+     - -39.5 ps, 10 endpoints
+     - the top's port paths pass
+     - ``quad_pixel[32]`` to ``u_input.g_near[3].entry[57]``: the flat run's port budgets
+       count from the mean arrival over every register of the die
+   * - sorter, setup, SS
+     - -2.3 ps, 3 endpoints
+     - +0.3 ps
+     - ``u_sort/u_input.bus_valid[3]`` into the network's first stage
+   * - bank 3, hold, FF
+     - -3.1 ps, 11 endpoints
+     - +0.3 ps
+     - ``u_bank3/u_walker/write_position[0]`` to ``u_append/color_data[15]`` SI
+
+Hold at the crossings, which the first pass missed by 14.3 ps on 345 return paths, now
+passes with +0.8 ps at FF: the top's routed hold repair aims 15 ps past zero. The bank 3
+and sorter figures are the kind that the kit notes give for flat against alone (a few ps
+of hold inside a block), so the partitions need that margin in their own repair.

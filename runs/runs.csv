@@ -27,3 +27,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-23-route-5,b5ba102,oit_resolver,route (flow),-169.1,-463.0,15.3,0,0,,,,detailed route left no marker; the route ECO's slew repair used an HB1xp67 as a long-wire buffer (fixed in e451fd0)
 2026-12-23-route-6,scratch,oit_resolver,route (scratch),-28.4,,16.4,0,,,,,route ECO with its slew repair's 37 delay cells made BUFx4f (scratch variant eco2 from the third pass's global route): setup -169.1 to -28.4 ps and 114 to 62 slew misses in the flow's extraction; not signed off
 2026-12-23-signoff-5,b5ba102,oit_resolver,signoff (full),-169.1,-389.3,16.0,0,0,1367,92153,,third-pass top: drc lvs equiv crossings grid ir hold clock-slew power coverage bench gatesim mutants pass; setup slew and capacitance fail behind the route ECO's delay-cell wire buffers; port skew 69 ps; scan outputs -24 ps; levels failed (bank report older than the reset-copy RTL; sorter not signed off); see reports/oit_resolver-signoff.txt
+2026-12-23-flat-2,b5ba102,all,flat timing,-273.5,,-3.1,,,,,,third-pass netlists: 53 endpoints below zero; crossing setup -273.5 ps (delay-cell wire buffer), top ports -39.5 ps, sorter -2.3 ps, bank 3 hold -3.1 ps at FF; see flat-timing.rst
+2026-12-23-signoff-6,b5ba102,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,SIGNOFF PASS on the committed RTL (reset-copy keep fix), run with --out build/signoff/oit_bank_rerun

@@ -69,3 +69,60 @@ hold delay cells allowed, and built a long-wire buffer from an HB1xp67 that drov
 1,045 ps of slew into the sorter's return input. The slew repair now runs before those
 cells are released (the partitions, which do not ask for it, run the same commands as
 before, so their route stamps were rewritten by hand).
+
+That change alone did not help: the rerun (flow of commit e451fd0) gave the same -169 ps,
+because ``repair_design`` builds those buffers from HB1xp67 and HB3xp67 cells even while
+the platform's list bars them. The ECO now swaps each delay cell that the slew repair adds
+for a BUFx4f of the same threshold (commit ebd8459). On the third pass's global route, in
+a scratch variant, the routed setup then read -28.4 ps and 62 slew misses in the flow's
+extraction, against -169.1 ps and 114. That version has not been signed off.
+
+Sign-off of the three levels
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Result
+   * - Bank
+     - 2026-12-23-signoff-3, flow of 5612dd3
+     - SIGNOFF PASS: +50.0 ps setup, +0.28 ps hold
+   * - Sorter
+     - 2026-12-23-signoff-4, flow of 5612dd3
+     - setup +0.3 ps; hold -1.6 ps at SS on ``scan_in[3]``; clock slew 83.4 ps on the pixel
+       counter's 13 gated clock pins; all else passes
+   * - Top
+     - 2026-12-23-signoff-5, flow of b5ba102
+     - drc, lvs, equivalence, crossings, grid, IR drop, hold, clock slew, power, coverage,
+       bench, gatesim and mutants pass; setup -169.1 ps, 114 slew and 33 capacitance
+       misses (the delay-cell wire buffers above); port skew 69.0 ps at SS against 50;
+       the scan outputs' functional budget -24.0 ps on 5 outputs; levels failed
+
+The top's levels check failed for two reasons: the sorter is not signed off, and the bank's
+report was written while ``rtl/oit_reset_sync.sv`` was still being changed (the bank does
+not use that file, but its bench runs through the top). The bank's sign-off was run again
+on the committed RTL (2026-12-23-signoff-6).
+
+Static IR drop (``make ir-sum`` on the three runs): the top drops 13.46 mV on VDD (2.14% of
+0.63 V, limit 2.25%); with each partition's own drop added at its place the worst is 17.06
+mV at bank 2 (2.71%, limit 3%).
+
+Clock tree (``make clock-report``): at SS the top's 1,758 core-clock registers arrive from
+453 to 638 ps (mean 533 ps), and the partitions' clock pins 139 to 211 ps before that mean,
+as the views' insertion delays ask. Port skew is judged by sign-off on the 590 port
+registers alone, and fails at 69 ps.
+
+What is next
+------------
+
+- Route the top again with the committed ECO and sign it off; then the last setup and slew
+  misses (-28 ps in the scratch run) by ECO on the routed database.
+- Port skew at the top: the registers by the quad and pixel pins arrive early and late
+  against the mean; the lane and port registers now stand in known places, which a tree
+  of their own could balance.
+- The scan outputs' functional budget: the banks' scan-out paths take 400 ps inside the
+  bank before the top's wire to the north edge.
+- Sorter: a buffer under the pixel counter's clock gate, and a larger hold target on its
+  scan inputs; both need the sorter rebuilt from the tree, and the top on its new views.

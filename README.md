@@ -57,7 +57,9 @@ Open (each in [signoff/pending](signoff/pending)):
   registers).
 - Top scan outputs in functional mode: -24.0 ps on 5 outputs against their 0.5 ns budget.
 - Sorter hold -1.6 ps at SS on `scan_in[3]`; sorter clock slew 83.4 ps on 13 pins.
-- Flat timing across the levels on the third-pass netlists (see runs/flat-timing.rst).
+- Flat timing on the third-pass netlists fails with 53 endpoints: crossing setup -273.5 ps
+  (the delay-cell wire buffer), the top's port paths -39.5 ps against the die-wide mean,
+  sorter setup -2.3 ps and bank 3 hold -3.1 ps at FF (runs/flat-timing.rst).
 
 ## Targets
 
