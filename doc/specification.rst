@@ -461,6 +461,12 @@ queue under the north pins and the gather buffer by the east pins. Each bank kee
 The sorter's return pins are on its west edge (banks 0 and 1) and east edge (banks 2 and
 3), and its pixel pins on the east edge.
 
+On the top's north edge each bank's ``scan_in`` and ``scan_out`` pins stand straight above
+the bank's own scan pins, because a bank drives its scan outputs from a small port buffer
+and a wire along the strip to the centre of the edge would take that output past its
+functional budget. The ring, clock, reset and test pins and the sorter's and the top's
+chains stand at the centre of the edge.
+
 Power
 -----
 

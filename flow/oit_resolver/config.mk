@@ -63,6 +63,11 @@ export OIT_CLOCK_SPLIT = u_sort
 # buffers up to 140 um away: those get a buffer of their own beyond 40 um
 export OIT_CLOCK_REACH = 40
 
+# Port registers that the tree clocks more than 30 ps before their mean get
+# a buffer: sign-off holds them within 50 ps of it, and the third-pass tree
+# clocked the credit registers 69 ps early at SS
+export OIT_PORT_SKEW = 30
+
 # One scan input stayed 15 ps short of hold behind a plain port buffer
 export OIT_SCAN_PORT_BUFFER = HB4xp67_ASAP7_75t_L
 
@@ -73,6 +78,13 @@ export OIT_RESET_PORT_DELAY = 3
 # Routing
 # Slew repair on the extracted design before the hold repair
 export OIT_ROUTE_REPAIR_DESIGN = 1
+
+# The routed third-pass top read 114 slew misses and 33 capacitance misses
+# at sign-off on nets that global routing's estimate had passed. The slew
+# and capacitance repairs before routing (the flow's repair_design) keep
+# 20% of each limit in hand, so that the routed wires stay inside it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Hold is repaired to 15 ps past zero. Flat timing across the levels read
 # the banks' return paths up to 16 ps worse at FF than the top's own run on

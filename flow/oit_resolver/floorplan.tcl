@@ -81,8 +81,35 @@ set quad [ports_like $block {quad_*}]
 place_pin_row $quad {M4 M6} west 6.0 [expr {($::die_uy - 12.0) / [llength $quad]}]
 place_pin_row [ports_like $block {pix_*}] {M4 M6} east 4.0 0.4
 
-# North edge: ring and clocks near the centre, above the sequencer and ring node
-set north [ports_like $block {ring_* core_clk core_rst_n scan_* test_mode}]
+# North edge: each bank's scan pins straight above that bank's own. A bank
+# drives its scan outputs from a small port buffer, and with the pins at the
+# centre of the edge the wire from bank 1 cost its scan outputs 24 ps of the
+# functional budget at SS (third pass).
+set over_banks {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match u_bank* [[$iterm getInst] getName]]} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      place_pin -pin_name $name -layer M5 -location [list $x $::die_uy] -force_to_die_boundary
+      lappend over_banks $name
+    }
+  }
+}
+utl::info FLW 961 "[llength $over_banks] scan pins above the banks' own"
+
+# The rest of the north edge: ring, clocks, resets and the sorter's and the
+# top's chains near the centre, above the sequencer and ring node
+set north {}
+foreach name [ports_like $block {ring_* core_clk core_rst_n scan_* test_mode}] {
+  if {[lsearch -exact $over_banks $name] < 0} {
+    lappend north $name
+  }
+}
 place_pin_row $north M5 north [expr {$::die_ux / 2.0 - 0.48 * [llength $north]}] 0.96
 
 unsuppress_message PPL 70

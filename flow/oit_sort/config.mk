@@ -44,3 +44,14 @@ export OIT_SCAN_PORT_BUFFER = HB4xp67_ASAP7_75t_L
 # 14.7 ps short on 58 endpoints: setup is repaired again on the extracted
 # design, to a 10 ps margin
 export OIT_ROUTE_SETUP_MARGIN = 10
+
+# The free registers' tree reached the pixel counter's registers by two
+# leaves of 87 x 64 um and 29 x 124 um, and 13 of their clock pins saw 83.4 ps
+# of slew at TT against 60 ps (third pass): sinks more than 40 um from their
+# tree buffer get a buffer of their own, as at the top
+export OIT_CLOCK_REACH = 40
+
+# The route ECO's hold repair read +1.0 ps in its own extraction where
+# sign-off read -1.6 ps at SS on one scan input (third pass): it aims 5 ps
+# past zero here
+export OIT_ROUTE_HOLD_MARGIN = 5

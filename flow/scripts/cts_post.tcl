@@ -164,6 +164,104 @@ if {[info exists ::env(OIT_CLOCK_REACH)]} {
   utl::info FLW 937 "$far_buffers buffers for clock sinks beyond $::env(OIT_CLOCK_REACH) um"
 }
 
+# Port registers against their mean
+# Sign-off holds the registers on port paths within 50 ps of their mean clock
+# arrival at every corner, and the top's tree clocked the input stage's
+# credit registers 69 ps before that mean at SS (third pass). Where a level
+# sets OIT_PORT_SKEW (ps), each port register that the tree clocks earlier
+# than the mean by more than that is delayed: the early registers of one
+# clock net move behind a buffer of their own, at their centre, in rounds
+# until none is left or five rounds have run. Registers later than the mean
+# are only counted here.
+if {[info exists ::env(OIT_PORT_SKEW)]} {
+  set skew_limit [expr {$::env(OIT_PORT_SKEW) * 1e-12}]
+  # Held constant at sign-off in both modes, so they start no port path there
+  set held_ports {scan_en test_mode}
+  # Names of the register clock pins that start or end a path to a port
+  proc port_registers {held_ports} {
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+      dict set clock_pins [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+    }
+    set found {}
+    foreach port [all_inputs -no_clocks] {
+      if {[get_full_name $port] in $held_ports} {
+        continue
+      }
+      foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        # Output ports end some of these paths, and have no cell
+        if {[catch {get_full_name [get_cells -of_objects $pin]} cell]} {
+          continue
+        }
+        if {[dict exists $clock_pins $cell]} {
+          dict set found [dict get $clock_pins $cell] 1
+        }
+      }
+    }
+    foreach port [all_outputs] {
+      foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {[catch {get_full_name [get_cells -of_objects $pin]} cell]} {
+          continue
+        }
+        if {[dict exists $clock_pins $cell] && [dict get $clock_pins $cell] eq [get_full_name $pin]} {
+          dict set found [get_full_name $pin] 1
+        }
+      }
+    }
+    return $found
+  }
+  set ports [port_registers $held_ports]
+  utl::info FLW 960 "[dict size $ports] port registers"
+  set port_buffers 0
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set latencies [dict get [::clock_arrival::latencies] core_clk]
+    set times {}
+    dict for {pin corners} $latencies {
+      if {[dict exists $ports [get_full_name $pin]]} {
+        dict set times $pin [dict get $corners slow]
+      }
+    }
+    set values [dict values $times]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set early {}
+    set late 0
+    dict for {pin time} $times {
+      if {$time < $mean - $skew_limit} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend early [[$iterm getNet] getName] [list $pin $iterm]
+      } elseif {$time > $mean + $skew_limit} {
+        incr late
+      }
+    }
+    utl::info FLW 958 [format "port registers round %d: %d, mean %.1f ps at SS, %d early on %d clock nets, %d late" \
+      $round [llength $values] [expr {$mean * 1e12}] [tcl::mathop::+ 0 {*}[lmap {net pins} $early {llength $pins}]] \
+      [dict size $early] $late]
+    if {[dict size $early] == 0} {
+      break
+    }
+    dict for {net_name sinks} $early {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach sink $sinks {
+        lassign $sink pin iterm
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins $pin
+      }
+      set location [list [expr {$sum_x / [llength $pins] / double($units)}] \
+        [expr {$sum_y / [llength $pins] / double($units)}]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
+        -buffer_name clkbuf_port_$port_buffers -net_name clknet_port_$port_buffers
+      [[lindex $sinks 0 1] getNet] setSigType CLOCK
+      incr port_buffers
+    }
+  }
+  utl::info FLW 959 "$port_buffers buffers delay early port registers"
+}
+
 detailed_placement
 estimate_parasitics -placement
 foreach entry $::sram_clock_pins {

@@ -25,6 +25,7 @@ PROJECT_STAGES = {
     "OIT_SETUP_MARGIN": ["cts"],
     "OIT_CLOCK_REACH": ["cts"],
     "OIT_CLOCK_SPLIT": ["cts"],
+    "OIT_PORT_SKEW": ["cts"],
     "OIT_ROUTE_REPAIR_DESIGN": ["route"],
     "OIT_ROUTE_SETUP_MARGIN": ["route"],
     "OIT_ROUTE_HOLD_MARGIN": ["route"],
