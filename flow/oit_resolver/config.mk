@@ -64,12 +64,17 @@ export OIT_CLOCK_SPLIT = u_sort
 export OIT_CLOCK_REACH = 40
 
 # Port registers that the tree clocks more than 30 ps before their mean get
-# a buffer: sign-off holds them within 50 ps of it, and the third-pass tree
-# clocked the credit registers 69 ps early at SS
+# a buffer, and those more than 30 ps after it move up the tree: sign-off
+# holds them within 50 ps of it, and the third-pass tree clocked the credit
+# registers 69 ps early at SS
 export OIT_PORT_SKEW = 30
 
-# One scan input stayed 15 ps short of hold behind a plain port buffer
+# One scan input stayed 15 ps short of hold behind a plain port buffer: the
+# scan inputs get a delay cell,
 export OIT_SCAN_PORT_BUFFER = HB4xp67_ASAP7_75t_L
+# and the scan outputs a plain buffer: the delay cell took 153 ps of the
+# banks' scan outputs' functional budget
+export OIT_SCAN_OUTPUT_BUFFER = BUFx4_ASAP7_75t_L
 
 # In shift mode the reset synchronizers' flops missed removal by 84 ps at SS
 # against the tester's zero hold budget: three delay cells at each reset pin

@@ -171,8 +171,10 @@ if {[info exists ::env(OIT_CLOCK_REACH)]} {
 # sets OIT_PORT_SKEW (ps), each port register that the tree clocks earlier
 # than the mean by more than that is delayed: the early registers of one
 # clock net move behind a buffer of their own, at their centre, in rounds
-# until none is left or five rounds have run. Registers later than the mean
-# are only counted here.
+# until none is left or five rounds have run. A register later than the mean
+# by more than that moves up the tree once, from its leaf onto the net that
+# drives the leaf's buffer, where that net's driver is a buffer or a clock
+# gate within 40 um of the register.
 if {[info exists ::env(OIT_PORT_SKEW)]} {
   set skew_limit [expr {$::env(OIT_PORT_SKEW) * 1e-12}]
   # Held constant at sign-off in both modes, so they start no port path there
@@ -213,9 +215,12 @@ if {[info exists ::env(OIT_PORT_SKEW)]} {
   set ports [port_registers $held_ports]
   utl::info FLW 960 "[dict size $ports] port registers"
   set port_buffers 0
+  set moved {}
   for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
-    set latencies [dict get [::clock_arrival::latencies] core_clk]
+    # Hardened partitions are clocked early on purpose, by their insertion
+    # delay, and are no port registers; the timer counts them as registers
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
     set times {}
     dict for {pin corners} $latencies {
       if {[dict exists $ports [get_full_name $pin]]} {
@@ -225,21 +230,18 @@ if {[info exists ::env(OIT_PORT_SKEW)]} {
     set values [dict values $times]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set early {}
-    set late 0
+    set late {}
     dict for {pin time} $times {
       if {$time < $mean - $skew_limit} {
         set iterm [sta::sta_to_db_pin $pin]
         dict lappend early [[$iterm getNet] getName] [list $pin $iterm]
       } elseif {$time > $mean + $skew_limit} {
-        incr late
+        lappend late [sta::sta_to_db_pin $pin]
       }
     }
     utl::info FLW 958 [format "port registers round %d: %d, mean %.1f ps at SS, %d early on %d clock nets, %d late" \
       $round [llength $values] [expr {$mean * 1e12}] [tcl::mathop::+ 0 {*}[lmap {net pins} $early {llength $pins}]] \
-      [dict size $early] $late]
-    if {[dict size $early] == 0} {
-      break
-    }
+      [dict size $early] [llength $late]]
     dict for {net_name sinks} $early {
       set pins {}
       set sum_x 0
@@ -258,8 +260,41 @@ if {[info exists ::env(OIT_PORT_SKEW)]} {
       [[lindex $sinks 0 1] getNet] setSigType CLOCK
       incr port_buffers
     }
+    # Then the late ones, with the parasitics estimated again at the next round
+    set raised 0
+    foreach iterm $late {
+      set inst [$iterm getInst]
+      set leaf_driver [driver_of [$iterm getNet]]
+      if {[dict exists $moved [$inst getName]] || $leaf_driver == "" \
+          || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+        continue
+      }
+      set parent [[$leaf_driver findITerm A] getNet]
+      set parent_driver [driver_of $parent]
+      if {$parent_driver == "" || ![regexp {^(BUF|ICG)} [[$parent_driver getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lassign [$parent_driver getLocation] driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 40 * $units} {
+        continue
+      }
+      set leaf [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $parent
+      dict set moved [$inst getName] 1
+      incr raised
+      # A leaf buffer left with no load goes
+      if {[llength [$leaf getITerms]] == 1} {
+        odb::dbInst_destroy $leaf_driver
+        odb::dbNet_destroy $leaf
+      }
+    }
+    if {[dict size $early] == 0 && $raised == 0} {
+      break
+    }
   }
-  utl::info FLW 959 "$port_buffers buffers delay early port registers"
+  utl::info FLW 959 "$port_buffers buffers delay early port registers, [dict size $moved] late ones moved up"
 }
 
 detailed_placement

@@ -12,6 +12,13 @@ if {[info exists ::env(OIT_SCAN_PORT_BUFFER)]} {
   set port_buffer_name $::env(OIT_SCAN_PORT_BUFFER)
 }
 set port_buffer [[ord::get_db] findMaster $port_buffer_name]
+# Scan outputs may ask for a buffer of their own (OIT_SCAN_OUTPUT_BUFFER): at
+# the top the delay cell on the scan outputs took 153 ps of the banks' scan
+# outputs' functional budget
+set output_buffer $port_buffer
+if {[info exists ::env(OIT_SCAN_OUTPUT_BUFFER)]} {
+  set output_buffer [[ord::get_db] findMaster $::env(OIT_SCAN_OUTPUT_BUFFER)]
+}
 set core [$block getCoreArea]
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -23,7 +30,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [string map {[ _ ] {}} [$bterm getName]]
-  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
+  set master [expr {[$bterm getIoType] eq "INPUT" ? $port_buffer : $output_buffer}]
+  set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
   set inner [odb::dbNet_create $block "port_net_$name"]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
@@ -42,13 +50,13 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm Y] connect $net
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr buffered
 }
-utl::info FLW 934 "$buffered scan ports buffered with $port_buffer_name"
+utl::info FLW 934 "$buffered scan ports buffered with $port_buffer_name, outputs with [$output_buffer getName]"
 
 # Reset ports in shift mode
 # With test_mode set, the tester drives the reset pins on the clock and the

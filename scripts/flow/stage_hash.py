@@ -21,6 +21,7 @@ PROJECT_STAGES = {
     "OIT_SDC": ["cts"],
     "OIT_SIGNOFF_SDC": ["All stages"],
     "OIT_SCAN_PORT_BUFFER": ["cts"],
+    "OIT_SCAN_OUTPUT_BUFFER": ["cts"],
     "OIT_RESET_PORT_DELAY": ["cts"],
     "OIT_SETUP_MARGIN": ["cts"],
     "OIT_CLOCK_REACH": ["cts"],
