@@ -79,3 +79,17 @@ global routing's estimate had passed. The top's repairs before routing now keep 
 each limit in hand (``SLEW_MARGIN`` and ``CAP_MARGIN``). The scratch top on the sorter's
 clock-tree views read +0.31 ps setup, no negative slack and 8 slew misses after global
 routing.
+
+Sorter sign-off
+---------------
+
+The sorter was rebuilt from the tree (flow of commit 772ab49). The flow's extraction read
+-10.0 ps setup and -2.0 ps hold after detailed routing, and -9.7 ps and +2.4 ps after the
+route ECO. Sign-off (2026-12-24-signoff-2): clock slew and hold (+1.4 ps) now pass, and
+so does everything else but setup, -7.2 ps at SS on two endpoints, ``ret1_data[170]`` and
+``[171]`` into ``u_input.g_bus[1].held``. Each of these return inputs carries an HB4xp67
+(138 ps) and a BUFx4 that the route ECO's hold repair put there on its way to 8 ps of hold
+(the 5 ps aim and its 3 ps margin), so the higher aim that mended the scan input cost these
+functional inputs their setup (runs/reports/oit_sort-setup-func-SS.txt). The next step is
+to aim the extra hold margin at the scan inputs alone, or to swap these two delay cells for
+smaller ones by ECO on the routed sorter.

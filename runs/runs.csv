@@ -29,3 +29,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-23-signoff-5,b5ba102,oit_resolver,signoff (full),-169.1,-389.3,16.0,0,0,1367,92153,,third-pass top: drc lvs equiv crossings grid ir hold clock-slew power coverage bench gatesim mutants pass; setup slew and capacitance fail behind the route ECO's delay-cell wire buffers; port skew 69 ps; scan outputs -24 ps; levels failed (bank report older than the reset-copy RTL; sorter not signed off); see reports/oit_resolver-signoff.txt
 2026-12-23-flat-2,b5ba102,all,flat timing,-273.5,,-3.1,,,,,,third-pass netlists: 53 endpoints below zero; crossing setup -273.5 ps (delay-cell wire buffer), top ports -39.5 ps, sorter -2.3 ps, bank 3 hold -3.1 ps at FF; see flat-timing.rst
 2026-12-23-signoff-6,b5ba102,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,SIGNOFF PASS on the committed RTL (reset-copy keep fix), run with --out build/signoff/oit_bank_rerun
+2026-12-24-signoff-1,067e66e,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,,bank rebuilt to GDS from the committed files (the build folder was gone); SIGNOFF PASS with figures equal to the third pass's; written into the default sign-off folder; see fourth-pass.rst
+2026-12-24-cts-1,scratch,oit_resolver,cts (scratch),-67.5,,-97.2,,,,,,top on the bank's routed views and the sorter's clock-tree views (scratch variant 4_cts); port skew balancing then left no register early and 2 of 596 late past 30 ps; timing before the repair after the tree; see fourth-pass.rst
+2026-12-24-grt-1,772ab49,oit_resolver,global route (scratch),0.3,0.0,0.1,0,,,,,same scratch variant after global routing: setup +0.31 ps; 8 slew misses
+2026-12-24-route-1,772ab49,oit_resolver,route (scratch),63.2,,-25.1,0,,,,,same scratch variant after detailed routing, before the route ECO: setup +63.2 ps, hold -25.1 ps, 24 slew misses in the flow's extraction; stopped during the ECO's second routing to free the cores for the sorter
+2026-12-24-route-2,772ab49,oit_sort,route (flow),-9.7,-13.3,2.4,0,0,,,,sorter rebuilt from the tree: far clock sinks buffered (7) and the route ECO's hold aimed 5 ps past zero; the flow's extraction read -9.7 ps setup after the ECO, against -10.0 before it
+2026-12-24-signoff-2,772ab49,oit_sort,signoff,-7.2,-8.3,1.4,0,0,6914,12749,,clock slew and hold now pass; setup -7.2 ps on 2 return inputs behind the hold repair's HB4xp67 cells; all else passes; see reports/oit_sort-signoff.txt and fourth-pass.rst
