@@ -90,6 +90,8 @@ so does everything else but setup, -7.2 ps at SS on two endpoints, ``ret1_data[1
 ``[171]`` into ``u_input.g_bus[1].held``. Each of these return inputs carries an HB4xp67
 (138 ps) and a BUFx4 that the route ECO's hold repair put there on its way to 8 ps of hold
 (the 5 ps aim and its 3 ps margin), so the higher aim that mended the scan input cost these
-functional inputs their setup (runs/reports/oit_sort-setup-func-SS.txt). The next step is
-to aim the extra hold margin at the scan inputs alone, or to swap these two delay cells for
-smaller ones by ECO on the routed sorter.
+functional inputs their setup (runs/reports/oit_sort-setup-func-SS.txt). A scratch STA
+session on sign-off's own netlist, parasitics and constraints at FF read hold on the same
+two paths at +56.0 and +52.2 ps, with the HB4xp67 giving 55 ps there: those two delay
+cells are far larger than hold needs. The next step is an ECO on the routed sorter that
+swaps them for HB1xp67 cells, and a hold margin aimed at the scan inputs alone.
