@@ -95,3 +95,16 @@ session on sign-off's own netlist, parasitics and constraints at FF read hold on
 two paths at +56.0 and +52.2 ps, with the HB4xp67 giving 55 ps there: those two delay
 cells are far larger than hold needs. The next step is an ECO on the routed sorter that
 swaps them for HB1xp67 cells, and a hold margin aimed at the scan inputs alone.
+
+Top flow
+--------
+
+The top was built on the fourth-pass bank and sorter views (flow of commit 772ab49). After
+the tree, the port registers' balancing found 242 of 596 port registers more than 30 ps
+early and 50 more than 30 ps late at SS; it put 23 buffers in and moved 43 registers up
+the tree, and left none early and 45 late by more than 30 ps (the limit is 50). After
+global routing setup read +1.87 ps with 2 slew misses; detailed routing ended with no
+marker, at +39.1 ps setup, -8.1 ps hold and 10 slew misses in the flow's extraction. The
+route ECO made its slew repair's 3 delay cells buffers, repaired hold and routed 4,069
+nets again: +28.7 ps setup, +14.5 ps hold and 6 slew misses, against -169.1 ps and 114
+slew misses in the third pass.

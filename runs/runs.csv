@@ -35,3 +35,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-route-1,772ab49,oit_resolver,route (scratch),63.2,,-25.1,0,,,,,same scratch variant after detailed routing, before the route ECO: setup +63.2 ps, hold -25.1 ps, 24 slew misses in the flow's extraction; stopped during the ECO's second routing to free the cores for the sorter
 2026-12-24-route-2,772ab49,oit_sort,route (flow),-9.7,-13.3,2.4,0,0,,,,sorter rebuilt from the tree: far clock sinks buffered (7) and the route ECO's hold aimed 5 ps past zero; the flow's extraction read -9.7 ps setup after the ECO, against -10.0 before it
 2026-12-24-signoff-2,772ab49,oit_sort,signoff,-7.2,-8.3,1.4,0,0,6914,12749,,clock slew and hold now pass; setup -7.2 ps on 2 return inputs behind the hold repair's HB4xp67 cells; all else passes; see reports/oit_sort-signoff.txt and fourth-pass.rst
+2026-12-24-grt-2,772ab49,oit_resolver,global route (flow),1.9,0.0,,0,,,,,top on the fourth-pass partitions' routed views: setup +1.87 ps and 2 slew misses after global routing; port skew balancing after the tree: 242 of 596 port registers early and 50 late past 30 ps before, none early and 45 late after (23 buffers, 43 moved up)
+2026-12-24-route-3,772ab49,oit_resolver,route (flow),28.7,,14.5,0,0,,,,detailed route to 0 markers: setup +39.1 ps, hold -8.1 ps and 10 slew misses in the flow's extraction; after the route ECO (3 slew-repair delay cells made buffers, 4069 nets routed again) setup +28.7 ps, hold +14.5 ps, 6 slew misses

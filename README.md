@@ -16,50 +16,42 @@ their tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Third pass (runs/third-pass.rst). Every level has a GDS and a full sign-off run on the
-current RTL; the design as a whole is not signed off. RTL freeze was declared at commit
-dd207fa; one change since, with its reason from a timing report: the core reset's last
-stage has a copy for each of the two reset-gated ports (commit 5612dd3, keep fixed in
-b5ba102). Figures below come from the commits and runs named in each row.
+Fourth pass (runs/fourth-pass.rst), on top of the third (runs/third-pass.rst). Every
+level has a GDS; the design as a whole is not signed off. RTL freeze was declared at
+commit dd207fa; one change since, with its reason from a timing report: the core reset's
+last stage has a copy for each of the two reset-gated ports (commit 5612dd3, keep fixed
+in b5ba102). Figures below come from the commits and runs named in each row.
 
-- Bank: SIGNOFF PASS (flow of commit 5612dd3).
-- Sorter: everything passes but hold (-1.6 ps at SS on one scan input) and clock slew
-  (83.4 ps on the pixel counter's 13 gated clock pins) (flow of commit 5612dd3).
-- Top: routed with no marker (flow of commit b5ba102). Its sign-off run passed drc, lvs,
-  equivalence, crossings, grid, IR drop (top 2.14%, sum with each partition at most
-  2.71% against 3%), hold in every mode and corner, clock slew, removal, power, coverage,
-  bench, gatesim and mutants. It fails setup (-169 ps on 5 endpoints), slew and
-  capacitance, all behind long-wire buffers that the route ECO built from delay cells;
-  the ECO is fixed since (commit after b5ba102, tried in a scratch route, not signed
-  off). Port skew (69 ps at SS against 50) and the scan outputs' functional budget
-  (-24 ps) are open too.
+- Bank: SIGNOFF PASS, rebuilt from the committed files (flow of commit 067e66e,
+  2026-12-24-signoff-1), with the third pass's figures.
+- Sorter: rebuilt from the tree (flow of commit 772ab49, 2026-12-24-signoff-2). Clock
+  slew and hold now pass; everything passes but setup, -7.2 ps at SS on two return
+  inputs behind two hold delay cells that hold does not need.
+- Top: TOP_STATUS
 
 Closed:
 - Bank partition: `signoff run` passes in both modes at SS, TT and FF, with +50.0 ps
   setup, +0.28 ps hold, DRC, LVS, gatesim, equivalence, IR drop and mutants
   ([runs/reports/oit_bank-signoff.txt](runs/reports/oit_bank-signoff.txt)).
-- Sorter setup at SS (+0.3 ps) and everything else in its run but hold and clock slew
+- Sorter clock slew (the free registers' far sinks get their own buffer) and hold
+  (+1.4 ps), and everything else in its run but setup
   ([runs/reports/oit_sort-signoff.txt](runs/reports/oit_sort-signoff.txt)).
-- Top: clean detailed route (the channel straps no longer end in front of partition
-  pins), hold, reset removal in shift mode, clock slew, static IR drop and the summed
-  drop (DR7), the partition supply vias (DR8), and the top's setup after global routing
-  (-1.1 ps on one endpoint, from -466 ps in the second pass)
-  ([runs/reports/oit_resolver-signoff.txt](runs/reports/oit_resolver-signoff.txt)).
+- Top, third pass (flow of commit b5ba102): clean detailed route, hold, reset removal in
+  shift mode, clock slew, static IR drop and the summed drop (DR7), the partition supply
+  vias (DR8) ([runs/reports/oit_resolver-signoff.txt](runs/reports/oit_resolver-signoff.txt)).
 - The project's own checks on the routed third pass: scan shift through every chain at
   every level, the target check (`make targets-final`), the summed IR drop
-  (`make ir-sum`), and the clock report; each was seen failing on a bad input.
-
+  (`make ir-sum`), and the clock report; each was seen failing on a bad input. Scan shift
+  passes again on the fourth-pass bank and sorter.
+TOP_CLOSED
 Open (each in [signoff/pending](signoff/pending)):
-- Top setup -169.1 ps, slew (114 pins) and capacitance (33 pins), from delay cells used
-  as long-wire buffers by the route ECO's slew repair. The fix (each such cell becomes a
-  BUFx4f) is committed and was run in a scratch route only.
-- Top port skew: 69.0 ps at SS and 50.8 ps at TT against 50 ps (141 and 9 of 590 port
-  registers).
-- Top scan outputs in functional mode: -24.0 ps on 5 outputs against their 0.5 ns budget.
-- Sorter hold -1.6 ps at SS on `scan_in[3]`; sorter clock slew 83.4 ps on 13 pins.
-- Flat timing on the third-pass netlists fails with 53 endpoints: crossing setup -273.5 ps
-  (the delay-cell wire buffer), the top's port paths -39.5 ps against the die-wide mean,
-  sorter setup -2.3 ps and bank 3 hold -3.1 ps at FF (runs/flat-timing.rst).
+- Sorter setup -7.2 ps at SS on `ret1_data[170]` and `[171]`: the route ECO's hold repair
+  put an HB4xp67 on each, where a scratch STA session reads +52 and +56 ps of hold at FF.
+  Next: swap them for HB1xp67 by ECO on the routed sorter, and aim the extra hold margin
+  at the scan inputs alone.
+TOP_OPEN
+- Flat timing has not been run on the fourth pass; on the third pass it failed with 53
+  endpoints (runs/flat-timing.rst).
 
 ## Targets
 
