@@ -108,3 +108,17 @@ marker, at +39.1 ps setup, -8.1 ps hold and 10 slew misses in the flow's extract
 route ECO made its slew repair's 3 delay cells buffers, repaired hold and routed 4,069
 nets again: +28.7 ps setup, +14.5 ps hold and 6 slew misses, against -169.1 ps and 114
 slew misses in the third pass.
+
+Top sign-off
+------------
+
+Sign-off's timing groups on the routed top (``signoff run --only timing``,
+2026-12-24-signoff-3, flow of commit 772ab49): setup +24.9 ps at SS (worst path
+``quad_rgba[7]`` into lane 0's first stage), hold +15.0 ps, port skew 45.3 ps against
+50 ps, the scan outputs inside their 0.5 ns functional budget, capacitance with no miss.
+Slew fails on 6 pins at SS, the worst 365.8 ps on ``_2906_/Y`` against 320 ps, the same
+count that the route ECO's own extraction read after its repair. The excerpts are in
+``runs/reports/oit_resolver-signoff-timing.txt`` and
+``runs/reports/oit_resolver-setup-func-SS.txt``.
+
+Not run on this pass: flat timing, the clock report and the summed IR drop.

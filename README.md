@@ -27,7 +27,11 @@ in b5ba102). Figures below come from the commits and runs named in each row.
 - Sorter: rebuilt from the tree (flow of commit 772ab49, 2026-12-24-signoff-2). Clock
   slew and hold now pass; everything passes but setup, -7.2 ps at SS on two return
   inputs behind two hold delay cells that hold does not need.
-- Top: TOP_STATUS
+- Top: rebuilt on those views (flow of commit 772ab49), routed with no marker. Sign-off's
+  timing groups (2026-12-24-signoff-3, `--only timing`): setup +24.9 ps at SS, hold
+  +15.0 ps, port skew 45.3 ps against 50, the scan outputs inside their functional
+  budget and capacitance pass; slew fails on 6 pins (worst 365.8 ps against 320).
+  FULL_RUN
 
 Closed:
 - Bank partition: `signoff run` passes in both modes at SS, TT and FF, with +50.0 ps
@@ -43,13 +47,20 @@ Closed:
   every level, the target check (`make targets-final`), the summed IR drop
   (`make ir-sum`), and the clock report; each was seen failing on a bad input. Scan shift
   passes again on the fourth-pass bank and sorter.
-TOP_CLOSED
+- Top, fourth pass (flow of commit 772ab49, timing groups only): setup (+24.9 ps, from
+  -169.1), port skew (45.3 ps, from 69.0), the scan outputs' functional budget, and
+  capacitance, by the changes in runs/fourth-pass.rst: scan outputs with a plain buffer
+  and pins above the banks', port registers balanced after the tree, and 20% of the slew
+  and capacitance limits kept in hand before routing
+  ([runs/reports/oit_resolver-signoff-timing.txt](runs/reports/oit_resolver-signoff-timing.txt)).
 Open (each in [signoff/pending](signoff/pending)):
 - Sorter setup -7.2 ps at SS on `ret1_data[170]` and `[171]`: the route ECO's hold repair
   put an HB4xp67 on each, where a scratch STA session reads +52 and +56 ps of hold at FF.
   Next: swap them for HB1xp67 by ECO on the routed sorter, and aim the extra hold margin
   at the scan inputs alone.
-TOP_OPEN
+- Top slew: 6 pins over at SS, worst 365.8 ps on `_2906_/Y` against 320 ps
+  ([runs/reports/oit_resolver-setup-func-SS.txt](runs/reports/oit_resolver-setup-func-SS.txt)).
+- Top levels check: open while the sorter is not signed off.
 - Flat timing has not been run on the fourth pass; on the third pass it failed with 53
   endpoints (runs/flat-timing.rst).
 
@@ -57,13 +68,13 @@ TOP_OPEN
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed | 1.0 ns | bank +50.0 ps, sorter +0.3 ps, top -169.1 ps (open) | 2026-12-23-signoff-3, -4, -5 |
-| Hold at SS, TT and FF | no miss | bank +0.28 ps, sorter -1.6 ps at SS (open), top passes | as above |
-| Static IR drop | 0.75% per partition, 2.25% at the top, 3% summed | bank 0.57%, sorter 0.13%, top 2.14%, summed at most 2.71% | as above, `make ir-sum` |
-| DRC, LVS | no class beyond a stock block's | bank, sorter and top pass | as above |
-| Clock pin slew at TT | at most 60 ps | bank and top pass, sorter 83.4 ps at 13 pins (open) | as above |
-| Port skew | 50 ps | bank and sorter pass, top 69.0 ps at SS (open) | as above |
-| Clock skew | recorded | top 185.7 ps at SS (registers 453 to 638 ps) | `make clock-report`, commit b5ba102 |
+| Core clock at SS, routed | 1.0 ns | bank +50.0 ps, sorter -7.2 ps on 2 endpoints (open), top +24.9 ps | 2026-12-24-signoff-1, -2, -3 |
+| Hold at SS, TT and FF | no miss | bank +0.28 ps, sorter +1.4 ps, top +15.0 ps | as above |
+| Static IR drop | 0.75% per partition, 2.25% at the top, 3% summed | bank 0.57%, sorter passes, top 2.14% and summed at most 2.71% on the third pass | bank and sorter as above; top 2026-12-23-signoff-5, `make ir-sum` |
+| DRC, LVS | no class beyond a stock block's | bank and sorter pass; top passed on the third pass | as above |
+| Clock pin slew at TT | at most 60 ps | bank, sorter and top pass | 2026-12-24-signoff-1, -2, -3 |
+| Port skew | 50 ps | bank and sorter pass, top 45.3 ps | as above |
+| Clock skew | recorded | top 213.0 ps (sign-off's clock_skew figure); 185.7 ps at SS on the third pass | 2026-12-24-signoff-3; `make clock-report`, commit b5ba102 |
 | Tile time | at most 4,200 cycles | 4,143 | bench `+test=workload`, every sign-off run |
 | Append rate | 1,024 quads in at most 1,024 cycles | 1,024 | bench `+test=workload`, every sign-off run |
 | Slot end to pixel | fixed, at most 24 cycles | 22, by RTL assertion in every run | bench |
