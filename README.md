@@ -31,7 +31,8 @@ in b5ba102). Figures below come from the commits and runs named in each row.
   timing groups (2026-12-24-signoff-3, `--only timing`): setup +24.9 ps at SS, hold
   +15.0 ps, port skew 45.3 ps against 50, the scan outputs inside their functional
   budget and capacitance pass; slew fails on 6 pins (worst 365.8 ps against 320).
-  FULL_RUN
+  No full sign-off run of this top has been recorded yet; the last full run is the third
+  pass's (2026-12-23-signoff-5), which passed drc, lvs, IR drop and the bench checks.
 
 Closed:
 - Bank partition: `signoff run` passes in both modes at SS, TT and FF, with +50.0 ps
