@@ -121,4 +121,8 @@ count that the route ECO's own extraction read after its repair. The excerpts ar
 ``runs/reports/oit_resolver-signoff-timing.txt`` and
 ``runs/reports/oit_resolver-setup-func-SS.txt``.
 
-Not run on this pass: flat timing, the clock report and the summed IR drop.
+Own checks on the fourth pass: scan shift through all 14 chains of the top and every
+chain of the bank and the sorter passes; ``make targets-final`` passes at all three
+levels. ``make clock-report``: at SS the top's 1,758 core-clock registers arrive from 450
+to 664 ps (mean 538 ps, skew 213.6 ps), and the partitions' clock pins 125 to 232 ps
+before that mean; at FF 282 to 434 ps.

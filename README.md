@@ -75,7 +75,7 @@ Open (each in [signoff/pending](signoff/pending)):
 | DRC, LVS | no class beyond a stock block's | bank and sorter pass; top passed on the third pass | as above |
 | Clock pin slew at TT | at most 60 ps | bank, sorter and top pass | 2026-12-24-signoff-1, -2, -3 |
 | Port skew | 50 ps | bank and sorter pass, top 45.3 ps | as above |
-| Clock skew | recorded | top 213.0 ps (sign-off's clock_skew figure); 185.7 ps at SS on the third pass | 2026-12-24-signoff-3; `make clock-report`, commit b5ba102 |
+| Clock skew | recorded | top 213.6 ps at SS (1,758 registers at 450 to 664 ps, mean 538 ps; partition clock pins 125 to 232 ps before the mean) | `make clock-report` on the fourth-pass top, commit 772ab49 |
 | Tile time | at most 4,200 cycles | 4,143 | bench `+test=workload`, every sign-off run |
 | Append rate | 1,024 quads in at most 1,024 cycles | 1,024 | bench `+test=workload`, every sign-off run |
 | Slot end to pixel | fixed, at most 24 cycles | 22, by RTL assertion in every run | bench |
