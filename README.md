@@ -46,8 +46,9 @@ Closed:
   vias (DR8) ([runs/reports/oit_resolver-signoff.txt](runs/reports/oit_resolver-signoff.txt)).
 - The project's own checks on the routed third pass: scan shift through every chain at
   every level, the target check (`make targets-final`), the summed IR drop
-  (`make ir-sum`), and the clock report; each was seen failing on a bad input. Scan shift
-  passes again on the fourth-pass bank and sorter.
+  (`make ir-sum`), and the clock report; each was seen failing on a bad input. On the
+  fourth pass scan shift passes through every chain of all three levels, the target
+  check passes at all three, and the clock report has run.
 - Top, fourth pass (flow of commit 772ab49, timing groups only): setup (+24.9 ps, from
   -169.1), port skew (45.3 ps, from 69.0), the scan outputs' functional budget, and
   capacitance, by the changes in runs/fourth-pass.rst: scan outputs with a plain buffer
