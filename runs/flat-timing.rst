@@ -255,3 +255,36 @@ Hold at the crossings, which the first pass missed by 14.3 ps on 345 return path
 passes with +0.8 ps at FF: the top's routed hold repair aims 15 ps past zero. The bank 3
 and sorter figures are the kind that the kit notes give for flat against alone (a few ps
 of hold inside a block), so the partitions need that margin in their own repair.
+
+
+Fourth pass
+-----------
+
+``make flat-timing`` on the fourth-pass netlists (top of commit 772ab49 with the bank of
+067e66e and the sorter of 772ab49; the top's own figures from its timing-only sign-off run,
+``TOP_REPORT=build/signoff/oit_resolver_timing/report.json``) failed with 16 endpoints
+below zero, against 53 on the third pass. The crossing setup miss is gone. What is left:
+the quad inputs into lanes 0 and 1's first stage, up to -13.4 ps at SS, where the top's own
+run reads +24.9 ps against its registers' mean (flat timing measures against the mean of
+every register on the die, partitions included); and sub-picosecond hold misses at FF in
+the sorter (-0.9 ps) and bank 3 (-0.7 ps), on scan paths inside the partitions.
+
+::
+
+  Endpoints with negative slack in flat timing: 16
+    func/slow   setup top           -13.4 ps  quad_rgba[7] to u_input.g_near[0].entry[7]$_DFF_P_/D (setup)
+    func/slow   setup top           -12.9 ps  quad_rgba[5] to u_input.g_near[0].entry[5]$_DFF_P_/D (setup)
+    func/slow   setup top            -8.4 ps  quad_rgba[9] to u_input.g_near[0].entry[9]$_DFF_P_/D (setup)
+    func/slow   setup top            -7.9 ps  quad_rgba[22] to u_input.g_near[0].entry[22]$_DFF_P_/D (setup)
+    func/slow   setup top            -7.0 ps  quad_rgba[13] to u_input.g_near[0].entry[13]$_DFF_P_/D (setup)
+    func/slow   setup top            -5.9 ps  quad_rgba[36] to u_input.g_near[1].entry[4]$_DFF_P_/D (setup)
+    func/slow   setup top            -3.9 ps  quad_rgba[54] to u_input.g_near[1].entry[22]$_DFF_P_/D (setup)
+    func/slow   setup top            -2.2 ps  quad_rgba[27] to u_input.g_near[0].entry[27]$_DFF_P_/D (setup)
+    func/slow   setup top            -1.3 ps  quad_rgba[16] to u_input.g_near[0].entry[16]$_DFF_P_/D (setup)
+    func/fast   hold  u_sort         -0.9 ps  u_sort/u_input.bus_valid[3]$_SDFF_PP0_/QN to u_sort/u_input.g_bus[3].held[95]$_DFF_P_/SI (hold)
+    shift/fast  hold  u_sort         -0.9 ps  u_sort/u_input.bus_valid[3]$_SDFF_PP0_/QN to u_sort/u_input.g_bus[3].held[95]$_DFF_P_/SI (hold)
+    func/fast   hold  u_bank3        -0.7 ps  u_bank3/u_walker/write_position[0]$_DFF_P_/QN to u_bank3/u_append/color_data[15]$_DFF_P_/SI (hold)
+    shift/fast  hold  u_bank3        -0.7 ps  u_bank3/u_walker/write_position[0]$_DFF_P_/QN to u_bank3/u_append/color_data[15]$_DFF_P_/SI (hold)
+    func/slow   setup top            -0.6 ps  quad_rgba[40] to u_input.g_near[1].entry[8]$_DFF_P_/D (setup)
+    func/fast   hold  u_bank3        -0.1 ps  u_bank3/head_half$_SDFF_PN0_/QN to u_bank3/u_gather/g_half[0].g_position[3].fragment[40]$_DFF_P_/SI (hold)
+    shift/fast  hold  u_bank3        -0.1 ps  u_bank3/head_half$_SDFF_PN0_/QN to u_bank3/u_gather/g_half[0].g_position[3].fragment[40]$_DFF_P_/SI (hold)

@@ -63,8 +63,9 @@ Open (each in [signoff/pending](signoff/pending)):
 - Top slew: 6 pins over at SS, worst 365.8 ps on `_2906_/Y` against 320 ps
   ([runs/reports/oit_resolver-setup-func-SS.txt](runs/reports/oit_resolver-setup-func-SS.txt)).
 - Top levels check: open while the sorter is not signed off.
-- Flat timing has not been run on the fourth pass; on the third pass it failed with 53
-  endpoints (runs/flat-timing.rst).
+- Flat timing on the fourth-pass netlists fails with 16 endpoints (53 on the third pass):
+  the quad inputs into lanes 0 and 1, up to -13.4 ps at SS against the die-wide mean, and
+  hold inside the sorter (-0.9 ps) and bank 3 (-0.7 ps) at FF (runs/flat-timing.rst).
 
 ## Targets
 
