@@ -73,7 +73,7 @@ Open (each in [signoff/pending](signoff/pending)):
 |---|---|---|---|
 | Core clock at SS, routed | 1.0 ns | bank +50.0 ps, sorter -7.2 ps on 2 endpoints (open), top +24.9 ps | 2026-12-24-signoff-1, -2, -3 |
 | Hold at SS, TT and FF | no miss | bank +0.28 ps, sorter +1.4 ps, top +15.0 ps | as above |
-| Static IR drop | 0.75% per partition, 2.25% at the top, 3% summed | bank 0.57%, sorter passes, top 2.14% and summed at most 2.71% on the third pass | bank and sorter as above; top 2026-12-23-signoff-5, `make ir-sum` |
+| Static IR drop | 0.75% per partition, 2.25% at the top, 3% summed | bank 0.57%, sorter 0.11%, top 2.14% (13.46 mV), summed at most 2.71% (17.06 mV at bank 2) | 2026-12-24-signoff-1, -2 and -4, `make ir-sum` on them |
 | DRC, LVS | no class beyond a stock block's | bank and sorter pass; top passed on the third pass | as above |
 | Clock pin slew at TT | at most 60 ps | bank, sorter and top pass | 2026-12-24-signoff-1, -2, -3 |
 | Port skew | 50 ps | bank and sorter pass, top 45.3 ps | as above |
