@@ -126,3 +126,8 @@ chain of the bank and the sorter passes; ``make targets-final`` passes at all th
 levels. ``make clock-report``: at SS the top's 1,758 core-clock registers arrive from 450
 to 664 ps (mean 538 ps, skew 213.6 ps), and the partitions' clock pins 125 to 232 ps
 before that mean; at FF 282 to 434 ps.
+
+The full sign-off run of the fourth-pass top (2026-12-24-signoff-4, ``--record``) ends
+SIGNOFF OPEN: 27 checks pass, among them drc, lvs, ir (2.14%), slack, clocks, routing,
+bench, gatesim and mutants; electrical (the 6 slew pins) and levels (the sorter) stay
+open under their pending rows (``runs/reports/oit_resolver-signoff.txt``).

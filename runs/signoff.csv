@@ -15,19 +15,19 @@ oit_bank,timed_endpoints,13120
 oit_bank,wire_length_um,68882.8
 oit_resolver,bench_append_cycles,1024
 oit_resolver,bench_tile_cycles,4143
-oit_resolver,cell_area_um2,1367.31
+oit_resolver,cell_area_um2,1495.92
 oit_resolver,core_area_um2,92153.2
 oit_resolver,die_area_um2,93792.2
 oit_resolver,excepted_endpoints,224
 oit_resolver,exceptions,16
-oit_resolver,hold_slack_ns,0.015976
+oit_resolver,hold_slack_ns,0.014994
 oit_resolver,max_delays_ns,11
 oit_resolver,period_ns,1
-oit_resolver,power_mw,242.739
-oit_resolver,setup_slack_ns,-0.169135
+oit_resolver,power_mw,242.903
+oit_resolver,setup_slack_ns,0.024881
 oit_resolver,synth_cells,4519
 oit_resolver,timed_endpoints,10098
-oit_resolver,wire_length_um,272495
+oit_resolver,wire_length_um,271157
 oit_sort,bench_append_cycles,1024
 oit_sort,bench_tile_cycles,4143
 oit_sort,cell_area_um2,6914.27

@@ -31,8 +31,9 @@ in b5ba102). Figures below come from the commits and runs named in each row.
   timing groups (2026-12-24-signoff-3, `--only timing`): setup +24.9 ps at SS, hold
   +15.0 ps, port skew 45.3 ps against 50, the scan outputs inside their functional
   budget and capacitance pass; slew fails on 6 pins (worst 365.8 ps against 320).
-  No full sign-off run of this top has been recorded yet; the last full run is the third
-  pass's (2026-12-23-signoff-5), which passed drc, lvs, IR drop and the bench checks.
+  The full run (2026-12-24-signoff-4) ends SIGNOFF OPEN: 27 checks pass, drc, lvs, IR
+  drop, bench, gatesim and mutants among them, and only the pending rows stay open
+  (slew, and the levels check while the sorter is not signed off).
 
 Closed:
 - Bank partition: `signoff run` passes in both modes at SS, TT and FF, with +50.0 ps
@@ -74,7 +75,7 @@ Open (each in [signoff/pending](signoff/pending)):
 | Core clock at SS, routed | 1.0 ns | bank +50.0 ps, sorter -7.2 ps on 2 endpoints (open), top +24.9 ps | 2026-12-24-signoff-1, -2, -3 |
 | Hold at SS, TT and FF | no miss | bank +0.28 ps, sorter +1.4 ps, top +15.0 ps | as above |
 | Static IR drop | 0.75% per partition, 2.25% at the top, 3% summed | bank 0.57%, sorter 0.11%, top 2.14% (13.46 mV), summed at most 2.71% (17.06 mV at bank 2) | 2026-12-24-signoff-1, -2 and -4, `make ir-sum` on them |
-| DRC, LVS | no class beyond a stock block's | bank and sorter pass; top passed on the third pass | as above |
+| DRC, LVS | no class beyond a stock block's | bank, sorter and top pass | 2026-12-24-signoff-1, -2, -4 |
 | Clock pin slew at TT | at most 60 ps | bank, sorter and top pass | 2026-12-24-signoff-1, -2, -3 |
 | Port skew | 50 ps | bank and sorter pass, top 45.3 ps | as above |
 | Clock skew | recorded | top 213.6 ps at SS (1,758 registers at 450 to 664 ps, mean 538 ps; partition clock pins 125 to 232 ps before the mean) | `make clock-report` on the fourth-pass top, commit 772ab49 |
