@@ -6,7 +6,7 @@ lists in four bank partitions (36 SRAM macros in all), and in the resolve phase 
 pixel's list by depth in a 16-input bitonic network and blends it front to back into one
 RGBA8 pixel. It is built in ASAP7 for a 1.0 GHz core clock with OpenROAD-flow-scripts.
 
-![Routed top level with its five partitions as abstracts](runs/images/oit_resolver_final.png)
+![Routed top level with its five partitions as abstracts (third pass, flow of commit b5ba102)](runs/images/oit_resolver_final.png)
 
 ![Routed bank partition: pool macros along the south edge, heads macro on the east](runs/images/oit_bank_final.png)
 
