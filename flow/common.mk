@@ -62,5 +62,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # levels shows what a partition's hold loses at the top.
 export HOLD_SLACK_MARGIN = 0
 
+# Hold repair goes in a ladder of delay cells, from HB4xp67 down to HB1xp67,
+# and a cell goes in only where the path keeps this much setup at SS after it
+# (ps): see the file. Without it, the resizer spent 138 ps of setup at SS on
+# misses of a few ps, down to -7.2 ps of setup at sign-off.
+export OIT_HOLD_TCL = $(FLOW_DIR)/scripts/hold_repair.tcl
+export OIT_HOLD_SETUP_MARGIN = 20
+
 # Routing
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_eco.tcl

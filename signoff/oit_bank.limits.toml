@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 46% utilization (1,488 um2 of placed cells with scan and
+# 3,186 um2 of macros), near square, with the 1.08 um die margin on each side
+[[goal]]
+figure = "die_area_um2"
+max = 10650

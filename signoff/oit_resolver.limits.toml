@@ -71,3 +71,9 @@ max = 4200
 [[goal]]
 figure = "bench_append_cycles"
 max = 1024
+
+# Outline at RTL freeze: four banks and the sorter at their outlines above, in one row
+# with 12 um channels and edge strips
+[[goal]]
+figure = "die_area_um2"
+max = 94200

@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 50% utilization (6,522 um2 of placed cells with scan) at
+# 1.4:1, with the 1.08 um die margin on each side
+[[goal]]
+figure = "die_area_um2"
+max = 13600

@@ -20,11 +20,19 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Flat timing read hold inside the bank 0.7 ps below zero at FF with the
+# route ECO aiming at zero (fourth pass): it aims 5 ps past zero here
+export OIT_ROUTE_HOLD_MARGIN = 5
+
 # Floorplan
-# 4,710 um2 at 46% (1,600 of cells with scan and 3,110 of macros) gives a
-# 102.6 um square core, which is 380 rows and 1,900 sites. The die adds 1.08 um.
-export CORE_AREA = 1.08 1.08 103.68 103.68
-export DIE_AREA = 0 0 104.76 104.76
+# 1,488 um2 of placed cells with scan and 3,186 um2 of macros at 46% give
+# 10,160 um2, a 100.8 um square core. It is cut to the row and site grid:
+# 373 rows of 0.27 um and 1,865 sites of 0.054 um, 100.71 um a side. The
+# die adds 1.08 um on each side, 102.87 um, 10,582 um2 against the
+# specification's outline of 10,650 um2. The first pass's 102.6 um core
+# placed at 44.4% (2026-12-22-place-2).
+export CORE_AREA = 1.08 1.08 101.79 101.79
+export DIE_AREA = 0 0 102.87 102.87
 export FOOTPRINT_TCL = $(FLOW_DIR)/oit_bank/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
 export MAX_ROUTING_LAYER = M6

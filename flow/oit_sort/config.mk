@@ -54,4 +54,4 @@ export OIT_CLOCK_REACH = 40
 # The route ECO's hold repair read +1.0 ps in its own extraction where
 # sign-off read -1.6 ps at SS on one scan input (third pass): it aims 5 ps
 # past zero here
-export OIT_ROUTE_HOLD_MARGIN = 5
+export OIT_ROUTE_HOLD_MARGIN = 8

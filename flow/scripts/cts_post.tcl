@@ -318,7 +318,14 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {[info exists ::env(OIT_SETUP_MARGIN)]} {
   set ::env(SETUP_SLACK_MARGIN) $::env(OIT_SETUP_MARGIN)
 }
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold in a ladder of delay cells, each placed only where the path keeps
+# OIT_HOLD_SETUP_MARGIN of setup: see the file
+source $::env(OIT_HOLD_TCL)
+oit_port_hold_cells "before the hold repair after the tree"
+oit_hold_ladder $::env(HOLD_SLACK_MARGIN) $::env(OIT_HOLD_SETUP_MARGIN)
+oit_port_hold_cells "after the hold repair after the tree"
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -54,35 +54,91 @@ utl::info FLW 945 [format "routed setup slack %.1f ps" [expr {$setup * 1e12}]]
 # A level may aim hold past zero (OIT_ROUTE_HOLD_MARGIN, ps)
 set hold_target [expr {[info exists ::env(OIT_ROUTE_HOLD_MARGIN)] ? $::env(OIT_ROUTE_HOLD_MARGIN) : 0}]
 
-if {$hold * 1e12 < $hold_target || $slew_misses > 0 || $repair_setup} {
-  set block [ord::get_db_block]
-  set before {}
+# Masters and locations of every cell, to find what a repair changed
+proc cell_snapshot {block} {
+  set cells {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
+  return $cells
+}
 
-  global_route -start_incremental
-  # Slew repair builds long-wire buffers from the hold delay cells even while
-  # the platform bars them: at the top one HB1xp67 drove 44 fF at 1,045 ps of
-  # slew into the sorter's return input, and setup read -169 ps after the
-  # repair. Each delay cell that it adds becomes a BUFx4f of the same threshold.
-  if {$slew_misses > 0} {
-    repair_design -verbose
-    set swapped 0
-    foreach inst [$block getInsts] {
-      set master [[$inst getMaster] getName]
-      if {![dict exists $before [$inst getName]] && [regexp {^HB\dxp67_ASAP7_75t_(\w+)$} $master -> flavor]} {
-        $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavor]
-        incr swapped
+# Slew repair on the extracted design. It builds long-wire buffers from the
+# hold delay cells even while the platform bars them: at the top one HB1xp67
+# drove 44 fF at 1,045 ps of slew into the sorter's return input, and setup
+# read -169 ps after the repair. Each delay cell that it adds becomes a
+# BUFx4f of the same threshold. The repair keeps the level's margins
+# (SLEW_MARGIN, CAP_MARGIN), because the nets that it changes are timed on
+# estimates until they are routed and extracted again.
+proc repair_slew_routed {block before} {
+  set margins {}
+  if {[info exists ::env(SLEW_MARGIN)]} {
+    lappend margins -slew_margin $::env(SLEW_MARGIN)
+  }
+  if {[info exists ::env(CAP_MARGIN)]} {
+    lappend margins -cap_margin $::env(CAP_MARGIN)
+  }
+  repair_design {*}$margins -verbose
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before [$inst getName]] && [regexp {^HB\dxp67_ASAP7_75t_(\w+)$} $master -> flavor]} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavor]
+      incr swapped
+    }
+  }
+  utl::info FLW 947 "$swapped delay cells from the slew repair made buffers"
+}
+
+# Nets of every new, moved or resized cell lose their wires and are routed
+# again, and the design is extracted again
+proc reroute_touched {block before copy script spef} {
+  detailed_placement
+  check_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
     }
-    utl::info FLW 947 "$swapped delay cells from the slew repair made buffers"
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 941 "[dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  extract_copy $copy $script $spef
+}
+
+set block [ord::get_db_block]
+if {$hold * 1e12 < $hold_target || $slew_misses > 0 || $repair_setup} {
+  set before [cell_snapshot $block]
+
+  global_route -start_incremental
+  if {$slew_misses > 0} {
+    repair_slew_routed $block $before
   }
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   if {$repair_setup} {
     repair_timing -setup -setup_margin $::env(OIT_ROUTE_SETUP_MARGIN) -verbose
   }
-  repair_timing -hold -hold_margin [expr {$hold_target + 3}] -verbose
+  # Hold in a ladder of delay cells, each placed only where the path keeps
+  # OIT_HOLD_SETUP_MARGIN of setup: see the file
+  source $::env(OIT_HOLD_TCL)
+  oit_port_hold_cells "before the routed hold repair"
+  oit_hold_ladder [expr {$hold_target + 3}] $::env(OIT_HOLD_SETUP_MARGIN)
+  oit_port_hold_cells "after the routed hold repair"
 
   # Endpoints that the hold repair leaves
   # repair_timing can stop on an endpoint that no buffer it tries will mend
@@ -107,39 +163,27 @@ if {$hold * 1e12 < $hold_target || $slew_misses > 0 || $repair_setup} {
     incr stuck
   }
   utl::info FLW 946 "$stuck delay cells at endpoints that the hold repair left"
-  detailed_placement
-  check_placement
-
-  # Nets of every new, moved or resized cell lose their wires and are routed again
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 941 "[dict size $touched] nets routed again after hold repair"
-  global_route -end_incremental
-  detailed_route {*}$::all_args
-
-  extract_copy $copy $script $spef
+  reroute_touched $block $before $copy $script $spef
   utl::info FLW 942 [format "hold slack after repair %.1f ps, setup %.1f ps" \
     [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
+  # The rerouted nets can come out longer than the estimate that the slew
+  # repair judged them by: the fourth-pass top kept 6 of its 10 slew misses
+  # that way, on return nets that detour around a bank through the strips.
+  # Up to two more rounds of slew repair follow, each on the design as
+  # routed and extracted.
   if {$repair_slew} {
-    utl::info FLW 944 "[sta::max_slew_violation_count] slew misses after repair"
+    set misses [sta::max_slew_violation_count]
+    utl::info FLW 944 "$misses slew misses after repair"
+    for {set round 1} {$round <= 2 && $misses > 0} {incr round} {
+      set before [cell_snapshot $block]
+      global_route -start_incremental
+      repair_slew_routed $block $before
+      reroute_touched $block $before $copy $script $spef
+      set misses [sta::max_slew_violation_count]
+      utl::info FLW 948 [format "slew round %d: %d slew misses, hold %.1f ps, setup %.1f ps" $round $misses \
+        [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    }
   }
 }
 file delete $spef $copy $script

@@ -30,6 +30,8 @@ PROJECT_STAGES = {
     "OIT_ROUTE_REPAIR_DESIGN": ["route"],
     "OIT_ROUTE_SETUP_MARGIN": ["route"],
     "OIT_ROUTE_HOLD_MARGIN": ["route"],
+    "OIT_HOLD_TCL": ["cts", "route"],
+    "OIT_HOLD_SETUP_MARGIN": ["cts", "route"],
     # The floorplan's repair is setup only, so the hold margin acts from the clock tree on
     "HOLD_SLACK_MARGIN": ["cts", "grt"],
 }
