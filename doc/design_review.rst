@@ -29,7 +29,8 @@ First review
      - Sort key {invalid, depth, position}; beat formation forces invalid positions to
        depth all ones and colour zero.
      - ``+test=short_after_long``; gate-level runs from random starts (``signoff`` gatesim)
-     - bench passed; gatesim not run
+     - bench passed; gatesim passed at every level on the fourth pass (sign-off runs
+       2026-12-24-signoff-1, -2 and -4, 22 runs each)
    * - DR2
      - At width 8 a four-cycle stagger puts bank 2's slot on bank 0's and their beats
        collide at the sorter; half the pixels are lost.
@@ -122,7 +123,8 @@ Second review
        that a cross-domain clear arrives first.
      - ``+test=reset_alone``, ``+test=reset_both``, ``+test=reset_bridge``; crossings in
        ``signoff``
-     - bench passed; crossings not run on a final netlist
+     - bench passed; crossings passed on the final netlists of every level (fourth pass,
+       sign-off runs 2026-12-24-signoff-1, -2 and -4)
    * - R3
      - Premultiplied colour may exceed alpha. R = 200 over R = 100 at A = 0 gives 300,
        which an 8-bit adder returns as 44.

@@ -422,20 +422,21 @@ The partitions stand in one row, west to east ``u_bank0``, ``u_bank1``, ``u_sort
 edge. M7 is vertical, so the top routes east-west only in the north and south strips.
 Banks 2 and 3 are mirrored about the y axis, so every bank's return pins face the sorter.
 
-.. list-table:: Outline from the first synthesis
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
 
    * - Item
      - Size
      - Derivation
    * - Bank core
-     - 102.6 x 102.6 um
-     - 1,490 um2 of cells with scan and 3,186 um2 of macros at 46%, near square
+     - 100.71 x 100.71 um
+     - 1,488 um2 of cells with scan and 3,186 um2 of macros at 46%, near square, on the
+       row and site grid; the die is 102.87 um square, 10,582 um2 against 10,650
    * - Sort core
      - 95.6 x 133.4 um
      - about 6,450 um2 of cells with scan at 50%, 1.4 times as tall as wide
    * - Die
-     - 588.6 x 159.3 um
+     - 581.04 x 159.35 um
      - four banks, the sorter, six 12 um channels and strips; the sorter sets the height
 
 The plan's first estimate had a 112 um bank and a sorter as tall as a bank. The first

@@ -90,10 +90,41 @@ if {[catch {
   read_parasitics
 
   # Constraints of the mode
+  # Port budgets count from the mean clock arrival at the top's own
+  # registers, as in the top's sign-off, where the partitions are views
+  # (interface, section Top ports). The SDC reads sign-off's helper,
+  # whose mean takes every register it sees: each time the helper is read,
+  # its list of registers here loses the partitions' registers.
   set ::clock_tree_built 1
   cd $::env(FLAT_ROOT)
+  rename source source_file
+  proc source {args} {
+    set result [uplevel 1 [list source_file {*}$args]]
+    if {[file tail [lindex $args end]] eq "sdc.tcl" && [info commands ::clock_arrival::latencies] ne ""} {
+      rename ::clock_arrival::latencies ::clock_arrival::latencies_every
+      proc ::clock_arrival::latencies {{skip {}}} {
+        set found {}
+        dict for {clock pins} [::clock_arrival::latencies_every $skip] {
+          dict for {pin corners} $pins {
+            if {[owner [sta::get_full_name $pin]] eq "top"} {
+              dict set found $clock $pin $corners
+            }
+          }
+        }
+        return $found
+      }
+      incr ::top_reference
+    }
+    return $result
+  }
+  set ::top_reference 0
   foreach sdc $::env(FLAT_SDC) {
     uplevel #0 [list source $sdc]
+  }
+  rename source {}
+  rename source_file source
+  if {$::top_reference == 0} {
+    error "the constraints never read the clock arrival helper, so the port reference is unknown"
   }
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} {

@@ -25,11 +25,13 @@ export SYNTH_HIERARCHICAL = 0
 # Floorplan
 # Five partitions in a row with channels and a strip along each die edge of
 # 12 um at most, the partitions standing on the south strip. place_macro puts
-# the blocks on tracks, which gives 4 x 104.76 + 97.74 + 6 x 11.952 and the
-# snapping in between, 588.6 um wide, and the sorter's 135.54 + 2 x 11.904 =
-# 159.348 um tall. The banks leave 42.7 um above them, where the quad lanes run.
-export DIE_AREA = 0 0 588.6 159.348
-export CORE_AREA = 1.08 1.08 587.52 158.268
+# the blocks on tracks, which gives 4 x 102.87 + 97.74 + 5 x 11.952, the
+# snapping in between and an east strip of 11.9 um, 581.04 um wide (10,760
+# sites), and the sorter's 135.54 + 2 x 11.904 = 159.348 um tall: 92,590 um2
+# against the specification's 94,200. The banks leave 44.6 um above them,
+# where the quad lanes run.
+export DIE_AREA = 0 0 581.04 159.348
+export CORE_AREA = 1.08 1.08 579.96 158.268
 export FOOTPRINT_TCL = $(FLOW_DIR)/oit_resolver/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
 # The channel straps' ends are cut back from the partitions' signal pins

@@ -38,20 +38,43 @@ proc oit_hold_ladder {hold_margin setup_margin} {
 
 # Count and delay of the delay cells and hold buffers on port paths: those
 # between an input port and the first register, and between the last
-# register and an output port. Delay is the slow corner's late arrival from
-# the cell's input to its output.
+# register and an output port. At the top the return paths count too, those
+# that start or end at a partition's pin. Delay is the slow corner's late
+# arrival from the cell's input to its output.
 proc oit_port_hold_cells {label} {
   # Arrivals are searched before they are read
   sta::worst_slack_cmd max
+
   # The test controls fan out to every flop and start no functional path
-  set inputs {}
+  set sources {}
   foreach port [all_inputs -no_clocks] {
     if {[get_full_name $port] ni {scan_en test_mode}} {
-      lappend inputs $port
+      lappend sources $port
     }
   }
-  set cells [concat [get_fanout -from $inputs -only_cells -flat] \
-    [get_fanin -to [all_outputs] -only_cells -flat]]
+  set sinks [all_outputs]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match oit_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "" || [get_property $pin is_clock]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend sources $pin
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $pin
+      }
+    }
+  }
+  set cells [concat [get_fanout -from $sources -only_cells -flat] [get_fanin -to $sinks -only_cells -flat]]
+
   set count 0
   set untimed 0
   set total 0.0
@@ -71,6 +94,7 @@ proc oit_port_hold_cells {label} {
     if {$in eq "" || $out eq ""} {
       continue
     }
+
     # A cell on an unclocked path has no arrival
     set arrivals [list [get_property $out arrival_max_rise] [get_property $in arrival_max_rise]]
     if {![string is double -strict [lindex $arrivals 0]] || ![string is double -strict [lindex $arrivals 1]]
@@ -82,6 +106,6 @@ proc oit_port_hold_cells {label} {
     set total [expr {$total + $delay}]
     incr count
   }
-  utl::info FLW 952 [format "%s: %d delay cells and hold buffers on port paths, %.0f ps in all at SS,\
- and %d more on paths with no arrival (scan shift paths, off in this mode)" $label $count $total $untimed]
+  utl::info FLW 952 [format "%s: %d delay cells and hold buffers on port and return paths, %.0f ps in all at SS,\
+ and %d more on paths with no arrival" $label $count $total $untimed]
 }
