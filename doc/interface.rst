@@ -172,8 +172,8 @@ Top ports
 Each budget counts from the mean clock arrival at the block's own registers, at the same
 corner. At the top these are the top's registers alone: the partitions' registers sit behind
 their own insertion delay and are not counted, as a chip's integrator sees the resolver
-from its clock pin and its port registers. The hand-off views give that mean as the clock's
-insertion delay. A partition's 700 ps budgets count from the mean over that partition's
+from its clock pin and its port registers. The integration notes give that mean for each
+level, clock and corner. A partition's 700 ps budgets count from the mean over that partition's
 registers in the same way. Flat timing across the levels uses the same reference.
 
 Partition ports

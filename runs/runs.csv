@@ -40,3 +40,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-signoff-3,772ab49,oit_resolver,signoff (timing only),24.9,0.0,15.0,0,,,,,"--only timing --out build/signoff/oit_resolver_timing: setup +24.9 ps, hold +15.0 ps, port skew 45.3 ps, scan outputs and capacitance pass; slew 6 pins over at SS (worst 365.8 ps); see reports/oit_resolver-signoff-timing.txt"
 2026-12-24-flat-1,772ab49,all,flat timing,-13.4,,-0.9,,,,,,fourth-pass netlists: 16 endpoints below zero (53 on the third pass); quad inputs into lanes 0 and 1 -13.4 ps at SS against the die-wide mean; sorter hold -0.9 ps and bank 3 hold -0.7 ps at FF; see flat-timing.rst
 2026-12-24-signoff-4,772ab49,oit_resolver,signoff (full),24.9,0.0,15.0,0,0,1496,92153,,"fourth-pass top: SIGNOFF OPEN, 27 checks pass (drc, lvs, ir, slack, clocks, routing, bench, gatesim, mutants among them); open only the pending rows: slew (6 pins) and levels (sorter not signed off); see reports/oit_resolver-signoff.txt"
+2026-12-24-flat-2,ae113e4,all,flat timing,24.9,,-0.9,,,,,,"fourth-pass netlists with the port reference of the top's own registers: 6 endpoints below zero (16 with the die-wide mean); quad inputs +24.88 ps at SS, as in the top's own run; left: sorter hold -0.9 ps and bank 3 hold -0.7 and -0.1 ps at FF on scan paths; see fifth-pass.rst"

@@ -13,7 +13,7 @@ import re
 import sys
 
 CORE_X = 1.08
-DIE_X = 588.6
+DIE_X = 581.04
 STRAP_WIDTH = 2.0
 STRAP_SPACING = 1.0
 STRAP_PITCH = 6.0

@@ -1,0 +1,522 @@
+Painswick-OIT resolver integration
+==================================
+
+The resolver is handed to chip integration as three hardened levels: the bank partition
+``oit_bank`` (placed four times), the sort partition ``oit_sort`` and the top
+``oit_resolver``, which holds the five partitions in one row. A chip places the top as one
+block. The partitions' views are handed off too, for flat timing and for LVS of the top
+from its parts. Everything runs on two clocks, ``core_clk`` at 1.0 GHz and ``ring_clk``
+at 100 MHz, and on one supply pair, VDD and VSS.
+
+There are two revisions. Revision A is the frozen design as the flow builds it. Revision
+B is A with two ECOs made later on A's routed databases. What is known of the difference is
+in the last section.
+
+Hand-off views
+--------------
+
+``make handoff-a`` and ``make handoff-b`` write the views of every level of one revision,
+``make handoff`` both, and ``make handoff-a-oit_bank`` and so on a single level. The top
+needs its partitions' timing models of the same revision, so its target builds them first.
+Each level's views go to ``build/handoff/REV/LEVEL/`` (``REV`` is ``a`` or ``b``). They are
+generated from the routed database and the sign-off run of that revision and are never
+committed.
+
+.. list-table:: Views of one level
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - The routed layout. The top's GDS holds its partitions' layouts.
+   * - ``LEVEL.lef``
+     - Abstract with pins and blockages, ``SYMMETRY X Y``, so that a bank can be mirrored
+   * - ``LEVEL.v``
+     - Netlist without supply pins and without taps, fill and decaps, for timing and
+       simulation
+   * - ``LEVEL.pg.v``
+     - Netlist with supply pins and every cell, for LVS
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing model at each corner
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Parasitics as sign-off extracted them at each corner
+   * - ``LEVEL_clocks.txt``
+     - Mean clock arrival at the level's registers, for each clock and corner
+   * - ``sdc/func/``, ``sdc/shift/``
+     - The constraints of each mode, exactly as sign-off reads them
+   * - ``MANIFEST.txt``
+     - Each view with its size and source, the database's checksum, the commit, the
+       sign-off verdict and the SDC reading order
+
+The corners are the kit's libraries at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C). The kit has one set of extraction rules, so the three SPEF files come from
+the same extraction. Each timing model is written in an OpenROAD session of its own with
+one corner loaded and that corner's parasitics. The SRAMs inside the banks have only a
+typical view, which serves at every corner with a 10% derate.
+
+The timing models are written from the level's functional constraints with ``scan_en``
+and ``test_mode`` left free, so they keep the shift paths too. The constraints' driving
+cell is left out, because the model would otherwise count it into every arc (25 ps on
+this kit), which hides hold at the level above. The constraints' 5% derates stay in the
+models, as in the views that the top was built and signed off on, so a chip that derates
+the models again counts them twice. The models list VDD and VSS as plain input pins with
+no arc.
+
+A level's views are written only when the sign-off run in its folder has read exactly
+this database, GDS and SDC (checked by checksum, from the run's record). Otherwise the
+target fails and names the file, and the last hand-off is left as it was. The pins of the
+abstract, the netlist and the three models are compared, and any difference fails the
+target.
+
+The manifest also gives that run's verdict. On the fourth pass the bank passed
+(2026-12-24-signoff-1), the sorter failed on setup, -7.2 ps at SS on two return inputs
+(2026-12-24-signoff-2), and the top stayed open on the slew of 6 pins and on the sorter
+(2026-12-24-signoff-4).
+
+Clocks
+------
+
+.. list-table:: Clocks at the top's pins
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Reaches
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the ring domain, and every partition
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - the ring node and its half of the register bridge
+
+The two clocks are asynchronous. The only paths between them are the register bridge's
+toggles and held data, through three-flop synchronizers, and the constraints bound each
+crossing to one core period (1 ns, clock latency ignored) with no hold check. Sign-off
+times setup with 30 ps of clock uncertainty and hold with 10 ps, with 5% early and late
+derates on cells and wires.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The figures below are from the fourth pass, the latest routed databases with a sign-off
+run. Revision A's databases are built again after it (the bank at its frozen outline of
+102.87 um and the top 581.04 um wide), and these tables are to be replaced with that
+build's figures once its sign-off has run.
+
+.. list-table:: Mean clock arrival at each level's own registers (ps), fourth pass
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``oit_bank``
+     - ``core_clk``
+     - 223.0
+     - 163.8
+     - 130.9
+     - 2026-12-24-signoff-1
+   * - ``oit_sort``
+     - ``core_clk``
+     - 275.8
+     - 203.3
+     - 163.8
+     - 2026-12-24-signoff-2
+   * - ``oit_resolver``
+     - ``core_clk``
+     - 531.0
+     - 403.4
+     - 332.0
+     - 2026-12-24-signoff-4
+   * - ``oit_resolver``
+     - ``ring_clk``
+     - 144.8
+     - 105.5
+     - 84.2
+     - 2026-12-24-signoff-4
+
+Sign-off takes each register's arrival midway between its early and late arrival, with the
+derates, and counts from the input of the ``BUFx4_ASAP7_75t_R`` that the constraints put
+on the clock pin. The top's mean is over the top's own registers. A partition's registers
+sit behind their own tree and are not counted.
+
+.. list-table:: Spread of register arrivals (ps), late arrivals without derates, fourth pass
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Registers
+     - SS
+     - FF
+   * - ``oit_bank``
+     - ``core_clk``
+     - 2,913
+     - 201.4 to 255.4
+     - 117.7 to 152.9
+   * - ``oit_sort``
+     - ``core_clk``
+     - 6,153
+     - 260.2 to 325.1
+     - 152.5 to 194.4
+   * - ``oit_resolver``
+     - ``core_clk``
+     - 1,758
+     - 450.0 to 663.6
+     - 281.6 to 434.4
+   * - ``oit_resolver``
+     - ``ring_clk``
+     - 100
+     - 145.3 to 150.3
+     - 84.3 to 87.7
+
+These come from the clock report of the fourth pass (``make clock-report`` on the databases
+of 2026-12-24-signoff-1, -2 and -4). The report runs at SS and FF only, so TT has no spread.
+At the top, the partitions' clock pins are reached at 306.7 ps (``u_sort``) to 413.4 ps
+(``u_bank2``) at SS, and 202.4 to 250.5 ps at FF, 125 to 232 ps before the top's register
+mean at SS, as the partitions' insertion delays ask.
+
+In the hand-off, each timing model gives the clock pin's earliest and latest arrival
+inside the level as its minimum and maximum clock tree path, and ``LEVEL_clocks.txt``
+gives the mean at each corner. Both count from the level's own clock pin with no driving
+cell, so the clock file reads lower than the sign-off table above by about the delay of
+that buffer.
+
+Resets
+------
+
+.. list-table:: Reset pins of the top
+   :header-rows: 1
+
+   * - Pin
+     - Active
+     - Minimum low time
+     - Enters
+   * - ``core_rst_n``
+     - low, asynchronous
+     - four ``ring_clk`` periods (40 ns), both clocks running
+     - one ``oit_reset_sync`` in each clock domain
+   * - ``ring_rst_n``
+     - low, asynchronous
+     - four ``ring_clk`` periods (40 ns), both clocks running
+     - one ``oit_reset_sync`` in each clock domain
+
+A synchronizer takes its domain's logic into reset on the 3rd edge of that domain's clock
+after the pin falls (the 4th if its first resample flop goes metastable), and out of
+reset on the 5th edge after the pin rises (or the 6th). The 40 ns cover the longest case,
+the ring half of the register bridge after a core reset, which acts on the 4th ring edge.
+No output changes between clock edges during reset. ``quad_ready``, ``pix_valid`` and
+``ring_out_valid`` fall right after the edge at which reset reaches the logic.
+
+Inside the top, each reset pin is bounded to one core period (1 ns) to its synchronizers,
+with no hold check. With ``test_mode`` at 1 the pins bypass the synchronizers and the
+tester drives them on the clock, timed like any other shift-mode input.
+
+The partitions take ``core_rst_n`` from the top's clocked core reset. At a partition pin
+it is active low and synchronous, and the partition registers it once, so a partition
+enters and leaves reset one core cycle after the top's logic. The rules are in
+*Painswick-OIT resolver specification*, section Clocks, resets and modes.
+
+Port budgets
+------------
+
+Every port of the top is registered inside it, or driven by a register. The budgets below
+are what the chip may spend outside the top. Each counts from the mean clock arrival at the
+top's own registers at the same corner, as in the first table of insertion delays. For
+example, at SS the top's ``core_clk`` mean is 531.0 ps (2026-12-24-signoff-4), so a
+quad input with its 400 ps budget must be at its pin 931.0 ps after the clock edge
+(counted, like the mean, from the clock driver's input), and the top keeps the other
+600 ps of the period.
+
+.. list-table:: Budgets outside the top
+   :header-rows: 1
+
+   * - Ports
+     - Functional mode
+     - Shift mode
+   * - ``quad_*`` inputs
+     - 400 ps input delay on ``core_clk``
+     - 4.0 ns
+   * - ``quad_ready``
+     - 600 ps output delay on ``core_clk``
+     - 4.0 ns
+   * - ``pix_*``
+     - 500 ps output delay on ``core_clk``
+     - 4.0 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - 4.5 ns each way on ``ring_clk``
+     - 4.0 ns
+   * - ``scan_in[12:0]``, ``scan_out[12:0]``
+     - 400 ps in, 500 ps out, on ``core_clk``
+     - 4.0 ns
+   * - ``scan_in[13]``, ``scan_out[13]``
+     - 4.5 ns each way on ``ring_clk``
+     - 4.0 ns
+   * - ``scan_en``, ``test_mode``
+     - static, 0
+     - static, 1
+   * - ``core_rst_n``, ``ring_rst_n``
+     - asynchronous, see Resets
+     - 4.0 ns on both clocks
+
+Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded with
+10 fF. Each partition pin has 700 ps on each side, counted from the mean over that
+partition's registers in the same way. The functional budgets are those of
+*Painswick-OIT resolver interface*, section Top ports, and the scan pins' are in the top's
+constraints.
+
+The handed-off SDC files read the sign-off tool's clock arrival helper, whose
+``at_mean_arrival`` sets each port delay against the register nearest the mean. Where that
+helper is not at hand, the mean in ``LEVEL_clocks.txt`` plus the delay of the chip's own
+clock driver gives nearly the same reference.
+
+Pins and outline
+----------------
+
+.. list-table:: Outlines of revision A
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - ``oit_bank``
+     - 102.87 x 102.87
+     - 100.71 x 100.71
+   * - ``oit_sort``
+     - 97.74 x 135.54
+     - 95.58 x 133.38
+   * - ``oit_resolver``
+     - 581.04 x 159.348
+     - 578.88 x 157.188
+
+The fourth-pass databases are the earlier outlines, 104.76 um square for the bank and
+588.6 x 159.348 um for the top. North pins are on M5, which runs vertically, and east and
+west pins on M4 and M6 in turn, which run horizontally. No level has a pin on its south
+edge.
+
+.. list-table:: Pins of the top
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - West
+     - M4, M6
+     - ``quad_*``, spread evenly from y = 6.0 um over the height less 12 um
+   * - East
+     - M4, M6
+     - ``pix_*``, from y = 4.0 um at a 0.4 um pitch
+   * - North
+     - M5
+     - Each bank's ``scan_in`` and ``scan_out`` straight above the bank's own scan pins
+       (16 pins), and in the middle of the edge at a 0.96 um pitch: ``core_clk``,
+       ``ring_clk``, both resets, ``ring_in_*``, ``ring_out_*``, ``scan_en``,
+       ``test_mode`` and the scan pins of chains 4 to 7, 12 and 13
+
+The bank's scan pins sit above the bank because a bank drives its scan outputs from a
+small port buffer, and a wire along the strip would take those outputs past their
+functional budget.
+
+.. list-table:: Pins of the bank, as placed at ``u_bank0`` and ``u_bank1``
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - North
+     - M5
+     - From x = 14.0 um at a 0.96 um pitch: scan, test, reset and clock pins, then 4 um
+       further the ``lane_*`` pins at 0.48 um, then after another 4 um
+       ``credit_return``, ``ctl_*`` and ``sts_*`` at 0.96 um. The next slot is kept free
+       (x = 68.08 um, as the bank's floorplan reports it).
+   * - East
+     - M4, M6
+     - ``ret_valid`` and ``ret_data``, spread evenly between 3 um above the SRAM row and
+       1 um below the heads macro
+
+Banks 2 and 3 stand mirrored about the y axis, so at ``u_bank2`` and ``u_bank3`` the return
+pins face west, toward the sorter, and the north pins run east to west.
+
+.. list-table:: Pins of the sorter
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - West
+     - M4, M6
+     - ``ret0_*`` from y = 4.0 um and ``ret1_*`` from y = 48.0 um, at a 0.15 um pitch
+   * - East
+     - M4, M6
+     - ``pix_*`` from y = 2.0 um, ``ret3_*`` from y = 12.0 um and ``ret2_*`` from
+       y = 48.0 um, at a 0.15 um pitch
+   * - North
+     - M5
+     - Clock, reset, scan and test pins in the middle of the edge at a 0.96 um pitch
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, always on. A partition carries rails on M1 and
+M2 and straps on M5 and M6, and its VDD and VSS pins are its M6 straps. The top adds M7
+straps over every partition, joined to each partition M6 pin with M6 to M7 vias, and M8
+and M9 straps (2 um wide, a VSS and VDD pair every 6 um) above them. The top's abstract
+lists VDD and VSS with the grid's shapes on every layer from M1 to M9.
+
+Sign-off feeds the top on M9 alone, at points that stand for the chip's bumps. Each rail
+has 16 um pads on a 50 um grid, VDD pads centred at x = 34.28 + 50i um and VSS pads at
+x = 56.08 + 50i um, in rows at y = 14.38, 64.38 and 114.38 um. Each pad feeds every M9
+strap of its rail that lies wholly under it, at three points 5 um apart, which gives 234
+points on 26 straps for each rail. A bump plan that differs from this needs the IR drop
+figures below run again.
+
+The static IR drop limit is 3% of the supply for each rail, with 0.75% in each partition
+and 2.25% at the top, because the top carries every partition's current from the bumps.
+
+.. list-table:: Static IR drop (mV), fourth pass, summed against 18.9 mV (3% of 0.63 V)
+   :header-rows: 1
+
+   * - Partition
+     - VDD own
+     - VDD at the top
+     - VDD sum
+     - VSS own
+     - VSS at the top
+     - VSS sum
+   * - ``u_bank0``
+     - 3.59
+     - 13.40
+     - 17.00
+     - 3.69
+     - 9.45
+     - 13.14
+   * - ``u_bank1``
+     - 3.59
+     - 8.82
+     - 12.41
+     - 3.69
+     - 11.19
+     - 14.88
+   * - ``u_sort``
+     - 0.72
+     - 1.18
+     - 1.90
+     - 0.75
+     - 1.06
+     - 1.82
+   * - ``u_bank2``
+     - 3.59
+     - 13.46
+     - 17.06
+     - 3.69
+     - 8.33
+     - 12.02
+   * - ``u_bank3``
+     - 3.59
+     - 11.37
+     - 14.96
+     - 3.69
+     - 10.32
+     - 14.01
+
+The figures are from ``make ir-sum`` on the ir runs of 2026-12-24-signoff-1, -2 and -4.
+A partition's own drop is its worst pin in its own run (the banks' is the heads macro), and
+the top's share is the top's drop at that partition's supply terminal. The top's worst is
+13.46 mV on VDD at ``u_bank2`` (2.14% of 0.63 V) and the worst sum 17.06 mV (2.71%), also at
+``u_bank2``. The two drops of a sum may lie at different points of the partition. The
+power behind these drops, from the sign-off benches, is 58.1 mW for a bank (56.1 mW of it
+in the SRAMs, 2026-12-24-signoff-1), 7.3 mW for the sorter (2026-12-24-signoff-2) and
+242.9 mW for the whole top (2026-12-24-signoff-4).
+
+Scan and test
+-------------
+
+Every flop is a scan flop with a synchronous reset, except the reset synchronizers' two
+flops with asynchronous set and reset, which are on no chain. The flow swaps in the scan
+flops after the floorplan and stitches the chains by location after global placement. A
+chain holds flops of one clock only and never ends on a synchronizer's first stage. A
+partition's chains are reached through the top's scan pins of the same numbers.
+
+.. list-table:: Scan chains at the top
+   :header-rows: 1
+
+   * - Chains
+     - Owner
+     - Clock
+     - Flops in each chain
+   * - 0, 1
+     - ``u_bank0``
+     - ``core_clk``
+     - 1,456 and 1,457
+   * - 2, 3
+     - ``u_bank1``
+     - ``core_clk``
+     - 1,456 and 1,457
+   * - 4 to 7
+     - ``u_sort``
+     - ``core_clk``
+     - 1,538 (three chains) and 1,539
+   * - 8, 9
+     - ``u_bank2``
+     - ``core_clk``
+     - 1,456 and 1,457
+   * - 10, 11
+     - ``u_bank3``
+     - ``core_clk``
+     - 1,456 and 1,457
+   * - 12
+     - top core logic
+     - ``core_clk``
+     - 1,752
+   * - 13
+     - ring node
+     - ``ring_clk``
+     - 96
+
+The chain lengths are from the scan shift runs (*Scan shift and four-state reset runs*,
+section Scan shift simulation). Every scan flop of the kit has only an inverted output, so
+a chain with an odd number of flops returns its bits inverted. On the fourth pass, shift
+simulation passed through all 14 chains of the top and every chain of the bank and the
+sorter.
+
+.. list-table:: Test controls
+   :header-rows: 1
+
+   * - Pin
+     - Functional mode
+     - Shift mode
+     - Effect
+   * - ``scan_en``
+     - 0
+     - 1
+     - Every scan flop takes its scan input, and every clock gate is enabled
+   * - ``test_mode``
+     - 0
+     - 1
+     - Both reset pins bypass their synchronizers
+
+In shift mode both clocks run at 100 MHz and the tester has 4.0 ns each way on every pin.
+Sign-off holds ``scan_en`` and ``test_mode`` constant in each mode and times only these two
+modes, functional and shift. The partitions have the same test controls, and their
+``test_mode`` pin is not read, because a partition has no reset synchronizer. The scan
+rules are those of *Painswick-OIT resolver specification*, section Clock gating and scan.
+
+Revision B
+----------
+
+Revision B is built from A's routed databases by two ECOs, and its views come from its own
+databases and sign-off runs by ``make handoff-b``. Until those exist the target fails and
+names the missing file. What is known of B:
+
+- The bank has one more output pin, ``sts_drop``, on the north pin slot that A keeps free
+  (x = 68.08 um, M5).
+- The top counts the fragments that the banks drop in a 12-bit count, read on the
+  configuration ring. In A the register ``DROP_COUNT`` (address 0x04) is reserved and
+  reads 0.
+- ECO 1 forwards a newly allocated node pointer in the bank's append unit.
+
+B's clock, timing and IR drop figures come with B's sign-off and are not in this document.
