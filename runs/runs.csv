@@ -41,3 +41,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-flat-1,772ab49,all,flat timing,-13.4,,-0.9,,,,,,fourth-pass netlists: 16 endpoints below zero (53 on the third pass); quad inputs into lanes 0 and 1 -13.4 ps at SS against the die-wide mean; sorter hold -0.9 ps and bank 3 hold -0.7 ps at FF; see flat-timing.rst
 2026-12-24-signoff-4,772ab49,oit_resolver,signoff (full),24.9,0.0,15.0,0,0,1496,92153,,"fourth-pass top: SIGNOFF OPEN, 27 checks pass (drc, lvs, ir, slack, clocks, routing, bench, gatesim, mutants among them); open only the pending rows: slew (6 pins) and levels (sorter not signed off); see reports/oit_resolver-signoff.txt"
 2026-12-24-flat-2,ae113e4,all,flat timing,24.9,,-0.9,,,,,,"fourth-pass netlists with the port reference of the top's own registers: 6 endpoints below zero (16 with the die-wide mean); quad inputs +24.88 ps at SS, as in the top's own run; left: sorter hold -0.9 ps and bank 3 hold -0.7 and -0.1 ps at FF on scan paths; see fifth-pass.rst"
+2026-12-24-signoff-5,ae113e4,oit_bank,signoff (full),44.5,0.0,4.57,0,0,1770,10143,,"fifth-pass bank at its frozen outline (die 102.87 um square, 10,582 um2 against the 10,650 goal): SIGNOFF PASS, 28 checks including goals; route ECO hold ladder: 69 HB4xp67 and 1 HB2xp67, aim 8 ps, flow 4.6 ps after rerouting; see reports/oit_bank-signoff.txt"

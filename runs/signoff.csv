@@ -1,18 +1,18 @@
 name,figure,value
 oit_bank,bench_append_cycles,1024
 oit_bank,bench_tile_cycles,4143
-oit_bank,cell_area_um2,1666.28
-oit_bank,core_area_um2,10526.8
-oit_bank,die_area_um2,10974.7
+oit_bank,cell_area_um2,1770.1
+oit_bank,core_area_um2,10142.5
+oit_bank,die_area_um2,10582.2
 oit_bank,excepted_endpoints,0
 oit_bank,exceptions,4
-oit_bank,hold_slack_ns,0.000276
+oit_bank,hold_slack_ns,0.00457
 oit_bank,period_ns,1
-oit_bank,power_mw,58.067
-oit_bank,setup_slack_ns,0.049951
+oit_bank,power_mw,58.0426
+oit_bank,setup_slack_ns,0.04454
 oit_bank,synth_cells,6864
 oit_bank,timed_endpoints,13120
-oit_bank,wire_length_um,68882.8
+oit_bank,wire_length_um,69747.3
 oit_resolver,bench_append_cycles,1024
 oit_resolver,bench_tile_cycles,4143
 oit_resolver,cell_area_um2,1495.92
