@@ -26,3 +26,6 @@ eco1-function: eco1-tree
 	grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(ECO1)/function.log; \
 	grep -q '^SIGNOFF PARTIAL' $(ECO1)/function.log || status=1; \
 	exit $$status
+
+# The netlist ECO on revision A's routed bank, routed, with its final report and GDS
+$(eval $(call eco_stage,eco1,oit_bank,eco/eco1/bank.tcl,build/flow/oit_bank/results/asap7/oit_bank/base,build/flow/oit_bank/objects/asap7/oit_bank/base/vars.sh,base))

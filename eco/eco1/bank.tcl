@@ -2,19 +2,22 @@
 # The cells are found by query on the hierarchically synthesized bank, whose instances keep their
 # RTL module path (u_append/...). The result is placed but not routed: the nets that it touches
 # are listed for the routing stage, and their old wires are removed.
+# It runs inside the ECO stage (eco/eco_stage.tcl), which has the routed bank loaded, or alone:
 #   openroad -no_init -exit eco/eco1/bank.tcl
-# ECO1_START names another routed bank to start from, ECO1_OUT another result folder.
+# ECO_START names another routed bank to start from, ECO_OUT another result folder.
 set start build/flow/oit_bank/results/asap7/oit_bank/base/6_final.odb
-if {[info exists ::env(ECO1_START)]} {
-  set start $::env(ECO1_START)
+if {[info exists ::env(ECO_START)]} {
+  set start $::env(ECO_START)
 }
 set out build/eco/eco1/oit_bank
-if {[info exists ::env(ECO1_OUT)]} {
-  set out $::env(ECO1_OUT)
+if {[info exists ::env(ECO_OUT)]} {
+  set out $::env(ECO_OUT)
 }
 file mkdir $out
 
-read_db $start
+if {[[ord::get_db] getChip] == "NULL"} {
+  read_db $start
+}
 set db [ord::get_db]
 set block [ord::get_db_block]
 

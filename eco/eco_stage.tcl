@@ -1,0 +1,33 @@
+# ECO stage on a level's routed database: the netlist edits, then the routing of what they touched
+# The clock tree stays as it is: no tree or repair step runs here.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+# Edits inside an incremental global route, so that the nets they change get new guides
+global_route -start_incremental
+foreach script $::env(ECO_SCRIPTS) {
+  source $script
+}
+global_route -end_incremental
+
+# Detailed routing as in the flow's route step
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1 {*}$route_args
+set markers [detailed_route_num_drvs]
+utl::info FLW 970 "$markers routing markers after the ECO"
+if {$markers > 0} {
+  utl::error FLW 971 "the ECO's routing left $markers markers"
+}
+
+global_connect
+check_placement
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
