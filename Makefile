@@ -108,4 +108,4 @@ signoff: bank-final sort-final
 .PHONY: flow-ci
 flow-ci: bank-check bank-cells
 
-include test.mk checks.mk flat.mk targets.mk handoff.mk eco/stage.mk eco/eco1/Makefile.mk
+include test.mk checks.mk flat.mk targets.mk handoff.mk eco/stage.mk eco/eco1/Makefile.mk eco/eco2/Makefile.mk
