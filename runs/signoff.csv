@@ -30,15 +30,15 @@ oit_resolver,timed_endpoints,10098
 oit_resolver,wire_length_um,271157
 oit_sort,bench_append_cycles,1024
 oit_sort,bench_tile_cycles,4143
-oit_sort,cell_area_um2,6914.27
+oit_sort,cell_area_um2,6968.7
 oit_sort,core_area_um2,12748.5
 oit_sort,die_area_um2,13247.7
 oit_sort,excepted_endpoints,0
 oit_sort,exceptions,4
-oit_sort,hold_slack_ns,0.001413
+oit_sort,hold_slack_ns,0.005348
 oit_sort,period_ns,1
-oit_sort,power_mw,7.29527
-oit_sort,setup_slack_ns,-0.007166
+oit_sort,power_mw,7.30405
+oit_sort,setup_slack_ns,0.00342
 oit_sort,synth_cells,46118
 oit_sort,timed_endpoints,24740
-oit_sort,wire_length_um,269850
+oit_sort,wire_length_um,270422

@@ -16,64 +16,43 @@ their tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Fourth pass (runs/fourth-pass.rst), on top of the third (runs/third-pass.rst). Every
-level has a GDS; the design as a whole is not signed off. RTL freeze was declared at
-commit dd207fa; one change since, with its reason from a timing report: the core reset's
-last stage has a copy for each of the two reset-gated ports (commit 5612dd3, keep fixed
-in b5ba102). Figures below come from the commits and runs named in each row.
+Fifth pass (runs/fifth-pass.rst), in progress; the design as a whole is not signed off.
+The outlines are now locked goals. Figures name their run and the flow commit.
 
-- Bank: SIGNOFF PASS, rebuilt from the committed files (flow of commit 067e66e,
-  2026-12-24-signoff-1), with the third pass's figures.
-- Sorter: rebuilt from the tree (flow of commit 772ab49, 2026-12-24-signoff-2). Clock
-  slew and hold now pass; everything passes but setup, -7.2 ps at SS on two return
-  inputs behind two hold delay cells that hold does not need.
-- Top: rebuilt on those views (flow of commit 772ab49), routed with no marker. Sign-off's
-  timing groups (2026-12-24-signoff-3, `--only timing`): setup +24.9 ps at SS, hold
-  +15.0 ps, port skew 45.3 ps against 50, the scan outputs inside their functional
-  budget and capacitance pass; slew fails on 6 pins (worst 365.8 ps against 320).
-  The full run (2026-12-24-signoff-4) ends SIGNOFF OPEN: 27 checks pass, drc, lvs, IR
-  drop, bench, gatesim and mutants among them, and only the pending rows stay open
-  (slew, and the levels check while the sorter is not signed off).
+- Bank: SIGNOFF PASS at its frozen outline, 102.87 um square, 10,582 um2 against 10,650
+  (flow of commit ae113e4, 2026-12-24-signoff-5): setup +44.5 ps, hold +4.57 ps, goals pass.
+- Sorter: rebuilt from the tree with the new hold repair (flow of commit ae113e4,
+  2026-12-24-signoff-6). Setup +3.42 ps (from -7.2), hold +5.35 ps; the run ended
+  SIGNOFF FAIL only on the pending setup row, which had nothing left to excuse and is now
+  removed. A new whole run is due.
+- Top: rebuilt from synthesis on the fifth-pass views (die 581.04 x 159.348 um); its run to
+  GDS and its sign-off had not finished when this was written. The fourth-pass top's
+  figures stand below.
+- Hold repair now goes in a ladder of delay cells (HB4xp67 down to HB1xp67), each placed
+  only where the path keeps 20 ps of setup; the cause is in runs/fifth-pass.rst.
+- Flat timing counts port budgets from the top's own registers, as the top's sign-off and
+  doc/interface.rst do: on the fourth-pass netlists 6 endpoints stay below zero, all hold
+  inside the partitions by less than 1 ps (2026-12-24-flat-2).
+- ECO 1 and ECO 2: patches, tests and sign-off configurations in eco/ and signoff/eco1,
+  signoff/eco2; their function checks pass. ECO 1's netlist ECO is routed on the
+  fifth-pass bank with no marker (42 cells added, 5 removed); its sign-off lacks the
+  patched RTL's synthesized netlist for equivalence. ECO 2's bank script is written, its
+  top script is not.
+- Hand-off views: `make handoff` (handoff.mk), tested on the fourth-pass databases;
+  integration notes in doc/integration.rst.
+- CI (`make test`) passed on a clean clone of commit cc8956e in 57 minutes at low priority
+  beside the flow runs (2026-12-24-ci-1).
 
-Closed:
-- Bank partition: `signoff run` passes in both modes at SS, TT and FF, with +50.0 ps
-  setup, +0.28 ps hold, DRC, LVS, gatesim, equivalence, IR drop and mutants
-  ([runs/reports/oit_bank-signoff.txt](runs/reports/oit_bank-signoff.txt)).
-- Sorter clock slew (the free registers' far sinks get their own buffer) and hold
-  (+1.4 ps), and everything else in its run but setup
-  ([runs/reports/oit_sort-signoff.txt](runs/reports/oit_sort-signoff.txt)).
-- Top, third pass (flow of commit b5ba102): clean detailed route, hold, reset removal in
-  shift mode, clock slew, static IR drop and the summed drop (DR7), the partition supply
-  vias (DR8) ([runs/reports/oit_resolver-signoff.txt](runs/reports/oit_resolver-signoff.txt)).
-- The project's own checks on the routed third pass: scan shift through every chain at
-  every level, the target check (`make targets-final`), the summed IR drop
-  (`make ir-sum`), and the clock report; each was seen failing on a bad input. On the
-  fourth pass scan shift passes through every chain of all three levels, the target
-  check passes at all three, and the clock report has run.
-- Top, fourth pass (flow of commit 772ab49, timing groups only): setup (+24.9 ps, from
-  -169.1), port skew (45.3 ps, from 69.0), the scan outputs' functional budget, and
-  capacitance, by the changes in runs/fourth-pass.rst: scan outputs with a plain buffer
-  and pins above the banks', port registers balanced after the tree, and 20% of the slew
-  and capacitance limits kept in hand before routing
-  ([runs/reports/oit_resolver-signoff-timing.txt](runs/reports/oit_resolver-signoff-timing.txt)).
-Open (each in [signoff/pending](signoff/pending)):
-- Sorter setup -7.2 ps at SS on `ret1_data[170]` and `[171]`: the route ECO's hold repair
-  put an HB4xp67 on each, where a scratch STA session reads +52 and +56 ps of hold at FF.
-  Next: swap them for HB1xp67 by ECO on the routed sorter, and aim the extra hold margin
-  at the scan inputs alone.
-- Top slew: 6 pins over at SS, worst 365.8 ps on `_2906_/Y` against 320 ps
-  ([runs/reports/oit_resolver-setup-func-SS.txt](runs/reports/oit_resolver-setup-func-SS.txt)).
-- Top levels check: open while the sorter is not signed off.
-- Flat timing on the fourth-pass netlists fails with 16 endpoints (53 on the third pass):
-  the quad inputs into lanes 0 and 1, up to -13.4 ps at SS against the die-wide mean, and
-  hold inside the sorter (-0.9 ps) and bank 3 (-0.7 ps) at FF (runs/flat-timing.rst).
+Open (each in [signoff/pending](signoff/pending)): the top's sign-off on the fifth pass
+(slew was 6 pins over on the fourth), the top's levels check until the sorter's new whole
+run, and flat timing on the fifth pass.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed | 1.0 ns | bank +50.0 ps, sorter -7.2 ps on 2 endpoints (open), top +24.9 ps | 2026-12-24-signoff-1, -2, -3 |
-| Hold at SS, TT and FF | no miss | bank +0.28 ps, sorter +1.4 ps, top +15.0 ps | as above |
+| Core clock at SS, routed | 1.0 ns | bank +44.5 ps, sorter +3.42 ps, top +24.9 ps (fourth pass) | 2026-12-24-signoff-5, -6, -3 |
+| Hold at SS, TT and FF | no miss | bank +4.57 ps, sorter +5.35 ps, top +15.0 ps (fourth pass) | as above |
 | Static IR drop | 0.75% per partition, 2.25% at the top, 3% summed | bank 0.57%, sorter 0.11%, top 2.14% (13.46 mV), summed at most 2.71% (17.06 mV at bank 2) | 2026-12-24-signoff-1, -2 and -4, `make ir-sum` on them |
 | DRC, LVS | no class beyond a stock block's | bank, sorter and top pass | 2026-12-24-signoff-1, -2, -4 |
 | Clock pin slew at TT | at most 60 ps | bank, sorter and top pass | 2026-12-24-signoff-1, -2, -3 |
@@ -82,7 +61,7 @@ Open (each in [signoff/pending](signoff/pending)):
 | Tile time | at most 4,200 cycles | 4,143 | bench `+test=workload`, every sign-off run |
 | Append rate | 1,024 quads in at most 1,024 cycles | 1,024 | bench `+test=workload`, every sign-off run |
 | Slot end to pixel | fixed, at most 24 cycles | 22, by RTL assertion in every run | bench |
-| Bank utilization, aspect | 46%, near square | 44.4% placed, 1.00 | 2026-12-22-place-2 |
+| Bank utilization, aspect | 46%, near square | 46.0% placed, 1.00 | `scripts/check_targets.py` on the fifth-pass placement, commit 33a11c1 |
 | Sorter utilization, aspect | 50%, about 1.4:1 | 51.2% placed, 1.40 | 2026-12-22-place-2 |
 | Top channels and strips | at most 12 um | 11.90 to 11.99 um | top floorplan, commit b5ba102 |
 | SLVT share, routing layers | at most 32%; partitions M2 to M6, top to M7 | pass at every level | `make targets-final`, commit b5ba102 |
