@@ -115,3 +115,19 @@ SS flat, the top's own figure, against -13.4 ps before. Six endpoints stayed bel
 all hold on scan paths inside the partitions at FF: -0.9 ps in the sorter, -0.7 and
 -0.1 ps in bank 3. The partitions' route ECOs now aim past zero (bank 5 ps, sorter 8 ps),
 which flat timing in the closing notes of the sign-off tool puts at 4 to 6 ps.
+
+Results so far
+--------------
+
+- Bank: SIGNOFF PASS at its outline (2026-12-24-signoff-5), setup +44.5 ps, hold +4.57 ps.
+  The route ECO's ladder put 69 HB4xp67 and 1 HB2xp67.
+- Sorter (2026-12-24-signoff-6): setup +3.42 ps (from -7.2), hold +5.35 ps. The ladder
+  after the tree still placed 1,213 HB4xp67, each with setup to spare, and the port and
+  return paths carry 943 cells (84.6 ns at SS) after the route ECO against 938 (84.7 ns)
+  before. The run failed only on the pending setup row, which had nothing left to excuse.
+- Top (2026-12-24-route-7): reached GDS with setup +39.5 ps and hold +14.5 ps in the flow's
+  extraction, but the slew rounds did not converge: 12 misses after the first round and 18
+  after the second. Each round's repair again judges the nets it changes on estimates, and
+  the rerouted nets detour. Not yet signed off; the slew repair needs a different approach
+  (for example sizing the drivers of the listed nets on the extracted loads, without new
+  wires).

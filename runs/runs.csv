@@ -44,3 +44,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-signoff-5,ae113e4,oit_bank,signoff (full),44.5,0.0,4.57,0,0,1770,10143,,"fifth-pass bank at its frozen outline (die 102.87 um square, 10,582 um2 against the 10,650 goal): SIGNOFF PASS, 28 checks including goals; route ECO hold ladder: 69 HB4xp67 and 1 HB2xp67, aim 8 ps, flow 4.6 ps after rerouting; see reports/oit_bank-signoff.txt"
 2026-12-24-signoff-6,ae113e4,oit_sort,signoff (full),3.4,0.0,5.35,0,0,6969,12748,,"fifth-pass sorter rebuilt from the tree with the hold ladder: setup +3.42 ps (from -7.2), hold +5.35 ps; SIGNOFF FAIL only because the pending setup row had nothing left to excuse (row removed after the run); 26 checks pass; see reports/oit_sort-signoff.txt"
 2026-12-24-ci-1,cc8956e,all,CI (make test),,,,,,,,,"clean clone, empty HOME, run at nice 19 beside the sorter route and the top: test: 5 passed, 0 failed in 57 minutes"
+2026-12-24-route-7,ae113e4,oit_resolver,final (flow),39.5,,14.5,0,,,,,"fifth-pass top to GDS on the fifth-pass views; the route ECO's slew rounds did not converge: 12 slew misses after round 1 and 18 after round 2 in the flow's extraction (49 slew-repair delay cells made buffers); not yet signed off"
