@@ -71,6 +71,25 @@ $(eval $(call level,bank,oit_bank))
 $(eval $(call level,sort,oit_sort))
 $(eval $(call level,top,oit_resolver))
 
+# Closure ECO on the routed top: repeaters half-way along the return nets that detour
+# through the strips (flow/scripts/strip_repeaters.tcl), in the top's flow variant
+# 'closure', which sign-off and the own checks read. It reruns when the final stage
+# or its scripts change.
+include eco/stage.mk eco/count.mk
+TOP_FINAL := build/flow/oit_resolver/results/asap7/oit_resolver/closure
+CLOSURE_INPUTS := flow/scripts/strip_repeaters.tcl eco/eco_stage.tcl eco/stage.mk
+$(eval $(call eco_stage,closure,oit_resolver,flow/scripts/strip_repeaters.tcl,build/flow/oit_resolver/results/asap7/oit_resolver/6_final,build/flow/oit_resolver/objects/asap7/oit_resolver/6_final/vars.sh,6_final,build/flow/oit_resolver))
+
+.PHONY: top-closure
+top-closure: top-final
+	@new=$$(cat $(call stamps,oit_resolver)/final $(CLOSURE_INPUTS) | sha1sum | cut -c1-40); \
+	if [ -f $(TOP_FINAL)/6_final.gds ] && [ "$$(cat $(call stamps,oit_resolver)/closure 2>/dev/null)" = "$$new" ]; then \
+	  echo "oit_resolver closure: inputs unchanged"; \
+	else \
+	  rm -f $(call stamps,oit_resolver)/closure && $(MAKE) --no-print-directory closure-oit_resolver ECO_THREADS=8 && \
+	  echo $$new > $(call stamps,oit_resolver)/closure; \
+	fi
+
 # Partition views for the top: the LEF abstract and a Liberty model a corner,
 # each corner written in a session of its own
 top-synth: bank-views-$(PARTITION_VIEWS) sort-views-$(PARTITION_VIEWS)
@@ -96,7 +115,7 @@ signoff: bank-final sort-final
 	@status=0; \
 	signoff run signoff/oit_bank.toml > $(BUILD)/signoff-oit_bank.log 2>&1 || status=1; \
 	signoff run signoff/oit_sort.toml > $(BUILD)/signoff-oit_sort.log 2>&1 || status=1; \
-	$(MAKE) top-final > $(BUILD)/top-final.log 2>&1 || status=1; \
+	$(MAKE) top-closure > $(BUILD)/top-final.log 2>&1 || status=1; \
 	signoff run signoff/oit_resolver.toml > $(BUILD)/signoff-oit_resolver.log 2>&1 || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check > $(BUILD)/$$check.log 2>&1 || { echo "FAIL $$check"; status=1; }; \
@@ -108,4 +127,4 @@ signoff: bank-final sort-final
 .PHONY: flow-ci
 flow-ci: bank-check bank-cells
 
-include test.mk checks.mk flat.mk targets.mk handoff.mk eco/stage.mk eco/eco1/Makefile.mk eco/eco2/Makefile.mk
+include test.mk checks.mk flat.mk targets.mk handoff.mk eco/eco1/Makefile.mk eco/eco2/Makefile.mk eco/b/Makefile.mk

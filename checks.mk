@@ -7,11 +7,15 @@ SCAN_FAULT := build/checks/scan-fault
 .PHONY: scan-shift scan-shift-bank scan-shift-sort scan-shift-top scan-shift-fault four-state four-state-fault
 
 # One level after another, since each build takes two threads
+# The routed top is the closure ECO's result (TOP_FINAL, in the Makefile); its chains are the flow's
+SCAN_TOP_ODB = $(if $(filter 6_final,$(SCAN_STAGE)),--odb $(TOP_FINAL)/6_final.odb)
+
 scan-shift:
 	@status=0; \
-	for level in oit_bank oit_sort oit_resolver; do \
+	for level in oit_bank oit_sort; do \
 	  $(SCAN_SHIFT) $$level --stage $(SCAN_STAGE) || status=1; \
 	done; \
+	$(SCAN_SHIFT) oit_resolver --stage $(SCAN_STAGE) $(SCAN_TOP_ODB) || status=1; \
 	exit $$status
 
 scan-shift-bank:
@@ -22,7 +26,7 @@ scan-shift-sort:
 
 # The top with both partitions' netlists linked in
 scan-shift-top:
-	$(SCAN_SHIFT) oit_resolver --stage $(SCAN_STAGE)
+	$(SCAN_SHIFT) oit_resolver --stage $(SCAN_STAGE) $(SCAN_TOP_ODB)
 
 # A bank with one flop bypassed, and a chain list one flop short, must both fail
 scan-shift-fault:

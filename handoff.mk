@@ -6,7 +6,7 @@ export HANDOFF_THREADS ?= 2
 
 # Routed results and sign-off output of each revision. A is the frozen design
 # as the flow builds it, B is A after the two ECOs on A's routed databases.
-HANDOFF_RESULTS_a ?= build/flow/$(1)/results/asap7/$(1)/$(if $(filter oit_resolver,$(1)),6_final,base)
+HANDOFF_RESULTS_a ?= $(if $(filter oit_resolver,$(1)),$(TOP_FINAL),build/flow/$(1)/results/asap7/$(1)/base)
 HANDOFF_RESULTS_b ?= build/eco/b/$(1)
 HANDOFF_SIGNOFF_a ?= build/signoff
 HANDOFF_SIGNOFF_b ?= build/signoff-b

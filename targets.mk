@@ -7,7 +7,8 @@ SIGNOFF_OUT ?= build/signoff
 TARGET_CHECK = openroad -python -no_init -exit scripts/check_targets.py
 # The top is built in a flow variant named after the stage of the partition views it stands on
 level_variant = $(if $(filter oit_resolver,$(1)),$(or $(PARTITION_VIEWS),6_final),base)
-level_results = build/flow/$(1)/results/asap7/$(1)/$(call level_variant,$(1))
+# The routed top is the closure ECO's result on the 6_final variant (TOP_FINAL, in the Makefile)
+level_results = $(if $(filter oit_resolver,$(1)),$(if $(filter 6_final,$(call level_variant,$(1))),$(TOP_FINAL),build/flow/$(1)/results/asap7/$(1)/$(call level_variant,$(1))),build/flow/$(1)/results/asap7/$(1)/base)
 level_vars = build/flow/$(1)/objects/asap7/$(1)/$(call level_variant,$(1))/vars.sh
 
 # One level's clock tree at one corner, in a session of its own.

@@ -53,11 +53,15 @@ test-flow:
 	$(MAKE) top-place PARTITION_VIEWS=3_place
 	$(MAKE) flow-ci
 
+# The three levels side by side
 test-early: test-flow
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --early build/flow/$$level/results/asap7/$$level/$(variant)/3_place.odb $$([ $$level = oit_resolver ] && echo -D views=3_place) \
-	    --out $(SIGNOFF_CI)/early/$$level > $(SIGNOFF_CI)/early-$$level.log 2>&1 || status=1; \
+	    --out $(SIGNOFF_CI)/early/$$level > $(SIGNOFF_CI)/early-$$level.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in $(LEVELS); do \
 	  grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(SIGNOFF_CI)/early-$$level.log; \
 	  grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_CI)/early-$$level.log || status=1; \
 	done; \

@@ -4,15 +4,18 @@ design = "designs/oit_resolver.json"
 
 # The top is built in a flow variant named after the stage of the partition
 # views it stands on: 6_final for sign-off, 3_place in CI (-D views=3_place).
+# The routed top that sign-off reads is the closure ECO's variant on the
+# 6_final one (repeaters in the strips; see the Makefile's top-closure).
 [vars]
 views = "6_final"
+final = "closure"
 bank = "build/flow/oit_bank/results/asap7/oit_bank/base"
 sort = "build/flow/oit_sort/results/asap7/oit_sort/base"
 
 [files]
 synth = "build/flow/oit_resolver/results/asap7/oit_resolver/$views/1_2_yosys.v"
-odb = "build/flow/oit_resolver/results/asap7/oit_resolver/$views/6_final.odb"
-gds = "build/flow/oit_resolver/results/asap7/oit_resolver/$views/6_final.gds"
+odb = "build/flow/oit_resolver/results/asap7/oit_resolver/$final/6_final.odb"
+gds = "build/flow/oit_resolver/results/asap7/oit_resolver/$final/6_final.gds"
 
 # Modes
 [[mode]]

@@ -58,7 +58,6 @@
       "+test=random +seed=1 +cases=build/eco/eco1/tree/tests/cases",
       "+test=random +seed=2 +cases=build/eco/eco1/tree/tests/cases",
       "+test=hazard +cases=build/eco/eco1/tree/tests/cases",
-      "+test=append_repeat +cases=build/eco/eco1/tree/tests/cases",
       "+test=limits +cases=build/eco/eco1/tree/tests/cases",
       "+test=lane_error +cases=build/eco/eco1/tree/tests/cases",
       "+test=ring +cases=build/eco/eco1/tree/tests/cases",

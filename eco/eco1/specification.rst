@@ -57,7 +57,7 @@ count inputs of A2 from three sources, and one term to the A0 take condition.
 A burst of 1,024 full quads in which every lane appends 16 times in a row to each of 64
 pixels, so that every quad but the first of each run repeats the previous quad's pixel,
 is taken in 1,024 cycles in revision B and in 2,924 in revision A (``FIGURE
-append_repeat_cycles`` of ``+test=append_repeat``, case ``eco1_repeat``). The workload
+append_repeat_cycles`` at the end of the ``+test=hazard`` run, case ``eco1_repeat``). The workload
 burst, which repeats no pixel within three quads, stays at 1,024 cycles.
 
 .. list-table:: Where requests meet, revision B (interface specification)

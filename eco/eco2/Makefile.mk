@@ -60,3 +60,18 @@ eco2-function: eco2-tree
 # The netlist ECO on revision A's routed bank, routed, with its final report and GDS. The top's
 # ECO needs the bank's views with the sts_drop pin, written from that result.
 $(eval $(call eco_stage,eco2,oit_bank,eco/eco2/bank.tcl,build/flow/oit_bank/results/asap7/oit_bank/base,build/flow/oit_bank/objects/asap7/oit_bank/base/vars.sh,base))
+
+$(eval $(call eco_synth,eco2,oit_bank,$(ECO2_TREE),eco2-tree))
+$(eval $(call eco_synth,eco2,oit_resolver,$(ECO2_TREE),eco2-tree,PARTITION_VIEWS=eco2))
+
+.PHONY: eco2-bank-views
+eco2-bank-views:
+	VIEW_RESULTS=$(CURDIR)/build/eco/eco2/flow/oit_bank/results/asap7/oit_bank/eco2 \
+	  scripts/flow/write_views.sh oit_bank 6_final $(CURDIR)/build/flow/oit_bank/views/eco2
+	rm -rf build/flow/oit_sort/views/eco2
+	ln -s 6_final build/flow/oit_sort/views/eco2
+
+# The top's netlist ECO on A's routed top, without ECO 1, on ECO 2's bank views and GDS
+ECO2_TOP_FLOW := ADDITIONAL_GDS="$(CURDIR)/build/eco/eco2/oit_bank/6_final.gds $(CURDIR)/build/flow/oit_sort/results/asap7/oit_sort/base/6_final.gds"
+$(eval $(call eco_stage,eco2,oit_resolver,eco/eco2/top.tcl,$(TOP_FINAL),build/flow/oit_resolver/objects/asap7/oit_resolver/6_final/vars.sh,eco2,,$(ECO2_TOP_FLOW)))
+eco2-oit_resolver: export ECO2_BANK_LEF = $(CURDIR)/build/flow/oit_bank/views/eco2/oit_bank.lef

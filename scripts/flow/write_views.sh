@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Partition views for the top: LEF abstract and one Liberty model a corner
 # Usage: write_views.sh LEVEL STAGE OUTDIR, STAGE 3_place or 6_final
+# VIEW_RESULTS and VIEW_SDC_FILE name another results folder and SDC, for an ECO's level
 set -euo pipefail
 level=$1
 stage=$2
@@ -8,12 +9,12 @@ out=$3
 root=$(cd "$(dirname "$0")/../.." && pwd)
 base=$root/build/flow/$level
 vars=$base/objects/asap7/$level/base/vars.sh
-results=$base/results/asap7/$level/base
+results=${VIEW_RESULTS:-$base/results/asap7/$level/base}
 source "$vars"
 
 export VIEW_DESIGN=$level
 export VIEW_ODB=$results/$stage.odb
-export VIEW_SDC=$root/flow/sdc/$level.sdc
+export VIEW_SDC=${VIEW_SDC_FILE:-$root/flow/sdc/$level.sdc}
 export VIEW_DIR=$out
 export VIEW_SPEF=""
 if [[ $stage == 6_final ]]; then

@@ -9,8 +9,9 @@ name = "oit_bank-eco1"
 tree = "build/eco/eco1/tree"
 results = "build/eco/eco1/oit_bank"
 
-# The synthesized netlist of the patched RTL, for equiv, comes with the ECO's routing stage
+# The synthesized netlist of the patched RTL (make eco1-synth-oit_bank), for size and equiv
 [files]
+synth = "build/eco/eco1/synth/oit_bank/results/asap7/oit_bank/eco1/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

@@ -3,15 +3,16 @@
 # bank with the netlist ECO of eco/eco2/bank.tcl, routed.
 include = "signoff/oit_bank.limits.toml"
 design = "build/eco/eco2/designs/oit_bank.json"
+name = "oit_bank-eco2"
 
 [vars]
 tree = "build/eco/eco2/tree"
 results = "build/eco/eco2/oit_bank"
 
-# The ECO stage (make eco2-oit_bank) writes the routed database and GDS. The synthesized
-# netlist of the patched tree, for equiv, is not made by any target yet.
+# The ECO stage (make eco2-oit_bank) writes the routed database and GDS, and
+# make eco2-synth-oit_bank the synthesized netlist of the patched tree
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "build/eco/eco2/synth/oit_bank/results/asap7/oit_bank/eco2/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

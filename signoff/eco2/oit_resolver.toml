@@ -5,7 +5,7 @@ include = "signoff/oit_resolver.limits.toml"
 design = "build/eco/eco2/designs/oit_resolver.json"
 
 # The banks are the ECO's, with the sts_drop pin. Their views are written from the ECO's routed
-# bank as A's are (scripts/flow/write_views.sh). The sorter is revision A's.
+# bank as A's are (make eco2-bank-views). The sorter is revision A's.
 [vars]
 tree = "build/eco/eco2/tree"
 results = "build/eco/eco2/oit_resolver"
@@ -13,10 +13,9 @@ bank = "build/eco/eco2/oit_bank"
 sort = "build/flow/oit_sort/results/asap7/oit_sort/base"
 sort_views = "build/flow/oit_sort/views/6_final"
 
-# The top's netlist ECO, its routing and the synthesized netlist of the patched tree are not
-# made by any target yet
+# The synthesized netlist of the patched tree (make eco2-synth-oit_resolver), for size and equiv
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "build/eco/eco2/synth/oit_resolver/results/asap7/oit_resolver/eco2/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
@@ -24,10 +23,10 @@ gds = "$results/6_final.gds"
 # the input stage and a DROP_COUNT arm on the register read mux, with no new port. The banks keep
 # their places and only gain the sts_drop pin in their views.
 [frozen]
-start = "build/flow/oit_resolver/results/asap7/oit_resolver/6_final/6_final.odb"
+start = "build/flow/oit_resolver/results/asap7/oit_resolver/closure/6_final.odb"
 keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["u_regs.drop_count*", "u_input.tile_open*", "u_input.tile_start*"]
-reason = "DROP_COUNT and the tile start are new registers on the core clock, so the clock tree gains their 14 flops as sinks"
+except = ["u_regs.drop_count*", "u_input.tile_open*", "u_input.tile_start*", "eco2*", "ECO2_TOP_FILL_*", "FILLER_*"]
+reason = "DROP_COUNT and the tile start are new registers on the core clock, so the clock tree gains their 14 flops as sinks; the count's logic, taps and repeaters are new cells, and the fill under them is placed again"
 
 # Modes
 [[mode]]
@@ -100,9 +99,9 @@ reason = "the flow swaps in scan flops and stitches the chains after the floorpl
 # Partitions
 [[macro]]
 name = "oit_bank"
-lef = "$bank/views/6_final/oit_bank.lef"
+lef = "build/flow/oit_bank/views/eco2/oit_bank.lef"
 gds = "$bank/6_final.gds"
-lib = { slow = "$bank/views/6_final/oit_bank_slow.lib", typical = "$bank/views/6_final/oit_bank_typ.lib", fast = "$bank/views/6_final/oit_bank_fast.lib" }
+lib = { slow = "build/flow/oit_bank/views/eco2/oit_bank_slow.lib", typical = "build/flow/oit_bank/views/eco2/oit_bank_typ.lib", fast = "build/flow/oit_bank/views/eco2/oit_bank_fast.lib" }
 
 [[macro]]
 name = "oit_sort"
