@@ -508,15 +508,30 @@ rules are those of *Painswick-OIT resolver specification*, section Clock gating 
 Revision B
 ----------
 
-Revision B is built from A's routed databases by two ECOs, and its views come from its own
-databases and sign-off runs by ``make handoff-b``. Until those exist the target fails and
-names the missing file. What is known of B:
+Revision B is A with ECO 1 and then ECO 2, each made as a netlist ECO on a routed database
+(``make signoff-b`` builds it all). B's sorter is A's. Its views come from B's own databases
+and sign-off runs by ``make handoff-b``, and until those exist the target fails and names the
+missing file.
 
-- The bank has one more output pin, ``sts_drop``, on the north pin slot that A keeps free
-  (x = 68.08 um, M5).
-- The top counts the fragments that the banks drop in a 12-bit count, read on the
-  configuration ring. In A the register ``DROP_COUNT`` (address 0x04) is reserved and
-  reads 0.
-- ECO 1 forwards a newly allocated node pointer in the bank's append unit.
+.. list-table:: What differs between A and B
+   :header-rows: 1
 
-B's clock, timing and IR drop figures come with B's sign-off and are not in this document.
+   * - Level
+     - Change in B
+     - Seen by the chip
+   * - Bank
+     - ECO 1 forwards the node pointer and count that A2 has just allocated into the next
+       append of the same pixel (42 cells added, one of them a flop, and 5 removed). ECO 2 adds the ``sts_drop`` strobe
+       flop, its inverter and output buffer.
+     - One more output pin, ``sts_drop``, on the north pin slot that A keeps free
+       (x = 68.08 um, M5). The bank's LEF and Liberty change.
+   * - Top
+     - ECO 2 adds the 12-bit ``DROP_COUNT`` and the tile start flops (14 scan flops on chain
+       12) and about 80 logic cells beside the ring node and the input stage.
+     - No pin changes. ``DROP_COUNT`` (address 0x04) reads the saturating count of dropped
+       fragments of the current tile; in A it is reserved and reads 0. Chain 12 is 14 flops
+       longer.
+
+A burst of full quads in which every lane repeats the previous quad's pixel takes one cycle
+a quad in B (1,024 cycles for 1,024 quads) and 2,924 cycles in A. B's clock, timing and IR
+drop figures are in the README's table for B, from B's sign-off runs.

@@ -13,6 +13,23 @@ oit_bank,setup_slack_ns,0.04454
 oit_bank,synth_cells,6864
 oit_bank,timed_endpoints,13120
 oit_bank,wire_length_um,69747.3
+oit_bank-b,bench_append_cycles,1024
+oit_bank-b,bench_append_repeat_cycles,1024
+oit_bank-b,bench_drop_count_layers,4095
+oit_bank-b,bench_drop_count_step,4095
+oit_bank-b,bench_tile_cycles,4144
+oit_bank-b,cell_area_um2,1774.72
+oit_bank-b,core_area_um2,10142.5
+oit_bank-b,die_area_um2,10582.2
+oit_bank-b,excepted_endpoints,0
+oit_bank-b,exceptions,4
+oit_bank-b,hold_slack_ns,0.004436
+oit_bank-b,period_ns,1
+oit_bank-b,power_mw,58.0481
+oit_bank-b,setup_slack_ns,0.04449
+oit_bank-b,synth_cells,6923
+oit_bank-b,timed_endpoints,13130
+oit_bank-b,wire_length_um,70312.6
 oit_resolver,bench_append_cycles,1024
 oit_resolver,bench_tile_cycles,4143
 oit_resolver,cell_area_um2,1495.92

@@ -5,7 +5,7 @@ B := build/eco/b
 B_TREE := $(B)/tree
 B_SOURCES := rtl model tb tests sim flow/sdc signoff designs
 
-.PHONY: b-tree b-bank-views b-function
+.PHONY: b-tree b-bank-views b-function b-scan-shift b-flat-timing signoff-b
 
 # Both patches in order, each exactly, with no fuzz and no rejected hunk
 b-tree:
@@ -45,3 +45,39 @@ b-bank-views:
 B_TOP_FLOW := ADDITIONAL_GDS="$(CURDIR)/build/eco/b/oit_bank/6_final.gds $(CURDIR)/build/flow/oit_sort/results/asap7/oit_sort/base/6_final.gds"
 $(eval $(call eco_stage,b,oit_resolver,eco/eco2/top.tcl,$(TOP_FINAL),build/flow/oit_resolver/objects/asap7/oit_resolver/6_final/vars.sh,b,,$(B_TOP_FLOW)))
 b-oit_resolver: export ECO2_BANK_LEF = $(CURDIR)/build/flow/oit_bank/views/b/oit_bank.lef
+
+# Scan shift through B's chains, which the ECOs lengthen; the top links B's bank
+b-scan-shift:
+	@status=0; \
+	python3 scripts/scan/scan_shift.py oit_bank --odb build/eco/b/oit_bank/6_final.odb \
+	  --chains build/eco/b/oit_bank/scan_chains.txt --out build/checks/scan/b-oit_bank || status=1; \
+	python3 scripts/scan/scan_shift.py oit_resolver --odb build/eco/b/oit_resolver/6_final.odb \
+	  --chains build/eco/b/oit_resolver/scan_chains.txt \
+	  --partition oit_bank=build/eco/b/oit_bank/6_final.odb,build/eco/b/oit_bank/scan_chains.txt \
+	  --out build/checks/scan/b-oit_resolver || status=1; \
+	exit $$status
+
+# Flat timing of B: B's top and banks with A's sorter
+b-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_OUT=build/flat-b TOP_RUN=build/signoff-b/oit_resolver \
+	  BANK_RUN=build/signoff-b/oit_bank SORT_RUN=build/signoff/oit_sort
+
+# Revision B from A's routed databases to sign-off: ECO 1's bank, ECO 2 on it and on A's top,
+# sign-off of B's bank and top, and the checks that the ECOs call for. Every step runs even
+# when an earlier one fails.
+B_CHECKS := b-scan-shift b-flat-timing eco-count eco-count-fault
+signoff-b:
+	@mkdir -p $(B)
+	@status=0; \
+	for step in eco1-oit_bank b-oit_bank b-bank-views b-synth-oit_bank b-synth-oit_resolver; do \
+	  $(MAKE) --no-print-directory $$step > $(B)/$$step.log 2>&1 || { echo "FAIL $$step"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory b-oit_resolver ECO_THREADS=8 > $(B)/b-oit_resolver.log 2>&1 || { echo "FAIL b-oit_resolver"; status=1; }; \
+	for level in oit_bank oit_resolver; do \
+	  signoff run signoff/b/$$level.toml --out build/signoff-b/$$level > $(B)/signoff-$$level.log 2>&1 || status=1; \
+	  tail -n 1 $(B)/signoff-$$level.log; \
+	done; \
+	for check in $(B_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(B)/$$check.log 2>&1 || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -456,48 +456,8 @@ dict for {name net} $touched {
 close $report
 utl::info FLW 967 "ECO 1: [llength $added] cells added, [llength $removed] removed, $moved moved, [dict size $touched] nets to route"
 
-# Chain list of the result, traced from each scan_in through the flops' SI and QN, for the
-# scan shift check (scripts/scan/scan_shift.py --chains). Hold and port buffers may stand
-# between a QN and the next SI, beside the QN's functional loads.
-proc next_in_chain {net} {
-  set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
-    set further {}
-    foreach one $nets {
-      if {[lsearch -glob [lmap port [$one getBTerms] { $port getName }] scan_out*] >= 0} {
-        return END
-      }
-      foreach iterm [signal_loads $one] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          return $inst
-        }
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-          lappend further [pin_net $inst Y]
-        }
-      }
-    }
-    set nets $further
-  }
-  return NULL
-}
-
-set chains [open $out/scan_chains.txt w]
-for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] != "NULL"} {incr chain} {
-  set flops {}
-  set flop [next_in_chain [[$block findBTerm "scan_in\[$chain\]"] getNet]]
-  while {$flop ne "END"} {
-    if {$flop eq "NULL" || [llength $flops] > 100000} {
-      utl::error FLW 969 "scan chain $chain ends without reaching its scan_out"
-    }
-    lappend flops [$flop getName]
-    set flop [next_in_chain [pin_net $flop QN]]
-  }
-  puts $chains "chain $chain clock core_clk length [llength $flops]"
-  foreach name $flops {
-    puts $chains "  $name"
-  }
-}
-close $chains
+# Chain list of the result
+source [file join [file dirname [info script]] .. scan_chains.tcl]
+write_scan_chains $block $out/scan_chains.txt
 
 write_db $out/6_eco.odb

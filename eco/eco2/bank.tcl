@@ -197,4 +197,8 @@ foreach inst [list $flop $inverter $buffer] {
 }
 utl::info FLW 975 "ECO 2: cells added 3, cells moved $moved, fill and decap cells removed $freed and placed again $refilled"
 
+# Chain list of the result
+source [file join [file dirname [info script]] .. scan_chains.tcl]
+write_scan_chains $block $out_dir/scan_chains.txt
+
 write_db $out_dir/6_eco.odb

@@ -7,7 +7,10 @@ image=$3
 root=$(cd "$(dirname "$0")/../.." && pwd)
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export FLOW_HOME
-source "$root/build/flow/$level/objects/asap7/$level/base/vars.sh"
+# The top is built in a flow variant named after its partition views
+vars=$root/build/flow/$level/objects/asap7/$level/base/vars.sh
+[[ -f $vars ]] || vars=$root/build/flow/$level/objects/asap7/$level/${PARTITION_VIEWS:-6_final}/vars.sh
+source "$vars"
 
 definition=$root/build/flow/$level/$(basename "${image%.png}").def
 ODB_FILE=$odb DEF_FILE=$definition openroad -no_init -exit \

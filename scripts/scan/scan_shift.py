@@ -201,6 +201,8 @@ def main():
     parser.add_argument("--out", help="build folder, by default build/checks/scan/LEVEL-STAGE")
     parser.add_argument("--odb", help="database of the level instead of the flow's")
     parser.add_argument("--chains", help="chain list of the level instead of the flow's")
+    parser.add_argument("--partition", action="append", default=[], metavar="LEVEL=ODB,CHAINS",
+                        help="database and chain list of a partition instead of the flow's")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator",
                         help="icarus keeps X, but took eight times as long at the top")
@@ -230,9 +232,16 @@ def main():
                     raise CheckError(f"{level} netlist has no partition instance {name}")
                 partitions[name] = match.group(1)
         inner = {}
+        replaced = {}
+        for entry in arguments.partition:
+            match = re.fullmatch(r"(\w+)=([^,]+),([^,]+)", entry)
+            if not match:
+                raise CheckError(f"--partition {entry}: not LEVEL=ODB,CHAINS")
+            replaced[match.group(1)] = (match.group(2), match.group(3))
         for module in sorted(set(partitions.values())):
-            chains_file = flow_path(module, "reports", "scan_chains.txt")
-            inner_netlist, inner_trace = write_netlist(module, flow_path(module, "results", f"{stage}.odb"), chains_file, out)
+            odb, chains_file = replaced.get(module, (flow_path(module, "results", f"{stage}.odb"),
+                                                     flow_path(module, "reports", "scan_chains.txt")))
+            inner_netlist, inner_trace = write_netlist(module, odb, chains_file, out)
             netlists.append(inner_netlist)
             renamed[module] = inner_trace.pop("renamed")
             inner[module] = (read_chains(chains_file), inner_trace, count_cells(inner_netlist))

@@ -22,8 +22,8 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "build/flow/oit_bank/results/asap7/oit_bank/base/6_final.odb"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["u_append.stage1_forward*", "u_append._540_", "u_append._541_", "u_append._551_", "u_append._557_", "u_append._559_", "sts_drop", "sts_drop$_SDFF_PP0_", "sts_drop_inverter", "sts_drop_output", "FILLER_*", "ECO2_FILL_*"]
-reason = "the forward's flag is a new flop on the stage 1 clock gate and the old same-pixel gates are replaced; sts_drop and its flop are new, the flop a new sink of the leaf that clocks the overflow flag's dropped register; the fill under the new cells is placed again"
+except = ["u_append.stage1_forward*", "u_append._540_", "u_append._541_", "u_append._551_", "u_append._557_", "u_append._559_", "sts_drop", "sts_drop$_SDFF_PP0_"]
+reason = "the forward's flag is a new flop on the stage 1 clock gate and the old same-pixel gates are replaced; sts_drop and its flop are new, the flop a new sink of the leaf that clocks the overflow flag's dropped register"
 
 # Modes
 [[mode]]

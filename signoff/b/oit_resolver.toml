@@ -28,8 +28,8 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "build/flow/oit_resolver/results/asap7/oit_resolver/closure/6_final.odb"
 keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["u_regs.drop_count*", "u_input.tile_open*", "u_input.tile_start*", "eco2*", "ECO2_TOP_FILL_*", "FILLER_*"]
-reason = "DROP_COUNT and the tile start are new registers on the core clock, so the clock tree gains their 14 flops as sinks; the count's logic, taps and repeaters are new cells, and the fill under them is placed again"
+except = ["u_regs.drop_count*", "u_input.tile_open*", "u_input.tile_start*"]
+reason = "DROP_COUNT and the tile start are new registers on the core clock, so the clock tree gains their 14 flops as sinks"
 
 # Modes
 [[mode]]

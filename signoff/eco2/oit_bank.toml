@@ -22,9 +22,9 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "build/flow/oit_bank/results/asap7/oit_bank/base/6_final.odb"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["sts_drop", "sts_drop$_SDFF_PP0_", "sts_drop_inverter", "sts_drop_output", "FILLER_*", "ECO2_FILL_*"]
+except = ["sts_drop", "sts_drop$_SDFF_PP0_"]
 layers = ["M6", "V5"]
-reason = "sts_drop and its flop are new, the flop is a new sink of the leaf that clocks the overflow flag's dropped register, and the fill under the new cells is placed again"
+reason = "sts_drop and its flop are new, the flop is a new sink of the leaf that clocks the overflow flag's dropped register"
 
 # Modes
 [[mode]]
