@@ -108,7 +108,7 @@ sort-views-6_final: sort-final
 OWN_CHECKS := scan-shift four-state flat-timing targets-final clock-report ir-sum
 
 # Sign-off: every level to GDS, the sign-off command at every level in both
-# modes, and the project's own checks. It runs for hours, and every check
+# modes, the project's own checks, and then revision B. It runs for hours, and every check
 # runs even when an earlier one fails; the misses are listed in signoff/pending.
 .PHONY: signoff
 signoff: bank-final sort-final
@@ -120,6 +120,7 @@ signoff: bank-final sort-final
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check > $(BUILD)/$$check.log 2>&1 || { echo "FAIL $$check"; status=1; }; \
 	done; \
+	$(MAKE) signoff-b > $(BUILD)/signoff-b.log 2>&1 || { echo "FAIL revision B"; status=1; }; \
 	tail -n 1 $(BUILD)/signoff-*.log; \
 	exit $$status
 

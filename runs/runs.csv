@@ -45,3 +45,13 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-signoff-6,ae113e4,oit_sort,signoff (full),3.4,0.0,5.35,0,0,6969,12748,,"fifth-pass sorter rebuilt from the tree with the hold ladder: setup +3.42 ps (from -7.2), hold +5.35 ps; SIGNOFF FAIL only because the pending setup row had nothing left to excuse (row removed after the run); 26 checks pass; see reports/oit_sort-signoff.txt"
 2026-12-24-ci-1,cc8956e,all,CI (make test),,,,,,,,,"clean clone, empty HOME, run at nice 19 beside the sorter route and the top: test: 5 passed, 0 failed in 57 minutes"
 2026-12-24-route-7,ae113e4,oit_resolver,final (flow),39.5,,14.5,0,,,,,"fifth-pass top to GDS on the fifth-pass views; the route ECO's slew rounds did not converge: 12 slew misses after round 1 and 18 after round 2 in the flow's extraction (49 slew-repair delay cells made buffers); not yet signed off"
+2026-12-24-signoff-7,ae113e4,oit_sort,signoff (full),3.4,0.0,5.35,0,0,6969,12748,,"whole run on the fifth-pass sorter: SIGNOFF PASS, 27 checks; the figures equal 2026-12-24-signoff-6 (same database); see sixth-pass.rst"
+2026-12-24-closure-1,60ba0a3,oit_resolver,closure ECO,,,,,,,,,"strip repeaters on the fifth-pass top: stopped by the kernel's out-of-memory killer in detailed routing (18 GB) while a second top-level routing ran beside it"
+2026-12-24-closure-2,60ba0a3,oit_resolver,closure ECO (flow),39.6,0.0,14.6,0,0,,,,"47 repeaters half-way along the routes of return nets that detour through the south strip, 233 fill and decap cells moved aside; 0 routing markers; the flow's report: 0 slew misses (worst 296 ps of 320), from 18 up to 452 ps; see sixth-pass.rst"
+2026-12-24-eco1-signoff-1,60ba0a3,oit_bank,ECO 1 sign-off,44.3,0.0,4.22,0,0,1774,10143,,"A's bank with ECO 1, run without --record: every check passes but record; equivalence on the synthesized netlist of the patched tree; repeat burst 1,024 cycles"
+2026-12-24-eco-b-1,60ba0a3,oit_bank,ECO stage (B),,,,,0,,,,"ECO 2's bank script on ECO 1's routed bank: 3 cells added, none moved, 0 routing markers"
+2026-12-24-signoff-b-1,ef6bdb6,oit_bank,signoff (full),44.5,0.0,4.44,0,0,1775,10143,,"revision B's bank: SIGNOFF PASS, 29 checks including goals (repeat burst 1,024 cycles, DROP_COUNT 4,095 twice); 45 cells added and 5 removed against A"
+2026-12-24-eco-b-2,ef6bdb6,oit_resolver,ECO stage (B),-26.5,,14.4,0,0,,,,"ECO 2's top script on the closure top with B's bank views: 98 cells added (14 scan flops), none moved, 0 routing markers; the flow's report: setup -26.5 ps from u_bank3's strobe to u_regs.drop_count[0], 2 slew misses on the strobe nets (worst 396 ps)"
+2026-12-24-signoff-8,60ba0a3,oit_resolver,signoff (full),35.4,0.0,13.9,0,0,1432,90965,,"closure top: SIGNOFF FAIL on clocks only (28 checks pass, levels and goals included): port skew 144.8 ps on 3 of 590 port registers behind far clock buffers, clock pin slew 62.1 ps at TT on one pin; slew now passes; IR 1.80%; see sixth-pass.rst and reports/oit_resolver-signoff.txt"
+2026-12-24-ci-2,ef6bdb6,all,CI (make test),,,,,,,,,"clean clone, empty HOME, nice 19 beside the top's sign-off and B's top ECO: test: 5 passed, 0 failed in 85 minutes"
+2026-12-24-flat-3,ef6bdb6,all,flat timing,4.2,0.0,0.6,,,,,,"fifth-pass bank and sorter with the closure top, each from its sign-off run: PASS, 0 endpoints below zero; worst setup in the sorter +4.2 ps (SS), worst hold bank 3 +0.6 ps and the sorter +2.9 ps (FF, func), 5 to 12 ps under their own runs"

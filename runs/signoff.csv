@@ -32,19 +32,19 @@ oit_bank-b,timed_endpoints,13130
 oit_bank-b,wire_length_um,70312.6
 oit_resolver,bench_append_cycles,1024
 oit_resolver,bench_tile_cycles,4143
-oit_resolver,cell_area_um2,1495.92
-oit_resolver,core_area_um2,92153.2
-oit_resolver,die_area_um2,93792.2
+oit_resolver,cell_area_um2,1432.06
+oit_resolver,core_area_um2,90965.2
+oit_resolver,die_area_um2,92587.6
 oit_resolver,excepted_endpoints,224
 oit_resolver,exceptions,16
-oit_resolver,hold_slack_ns,0.014994
+oit_resolver,hold_slack_ns,0.013905
 oit_resolver,max_delays_ns,11
 oit_resolver,period_ns,1
-oit_resolver,power_mw,242.903
-oit_resolver,setup_slack_ns,0.024881
+oit_resolver,power_mw,242.833
+oit_resolver,setup_slack_ns,0.035363
 oit_resolver,synth_cells,4519
 oit_resolver,timed_endpoints,10098
-oit_resolver,wire_length_um,271157
+oit_resolver,wire_length_um,268059
 oit_sort,bench_append_cycles,1024
 oit_sort,bench_tile_cycles,4143
 oit_sort,cell_area_um2,6968.7

@@ -55,6 +55,39 @@ The first run of the stage was stopped by the kernel's out-of-memory killer in d
 routing (18 GB), while a second top-level routing ran beside it. The stage now takes
 8 threads, and no two top-level routings run at once.
 
+Flat timing
+-----------
+
+``make flat-timing`` on the fifth-pass bank and sorter and the closure top, each from its
+own sign-off run (2026-12-24-flat-3), passes with no endpoint below zero::
+
+    u_sort     setup        4.2         0.0  11398     0       3.4 oit_sort      ...held[399]... to ...held[435]$_DFF_P_/D (setup)
+    u_bank3    hold         0.6         0.0   6254     0       4.6 oit_bank      u_bank3/clear_word[4]$_SDFFE_PP0P_/QN to u_bank3/u_heads/u_macro/waddr_in[4] (hold)
+    u_sort     hold         2.9         0.0  11398     0       5.3 oit_sort      u_sort/u_blend.token[3]$_SDFF_PP0_/QN to u_sort/u_input.g_bus[3].held[6]$_DFF_P_/SI (hold)
+
+.. list-table:: Worst flat slack, functional mode
+   :header-rows: 1
+
+   * - Figure
+     - Fourth pass (2026-12-24-flat-2)
+     - Sixth pass (2026-12-24-flat-3)
+   * - Endpoints below zero
+     - 6
+     - 0
+   * - Hold inside bank 3 (FF)
+     - -0.7 ps
+     - +0.6 ps
+   * - Hold inside the sorter (FF)
+     - -0.9 ps
+     - +2.9 ps
+   * - Quad input setup (SS)
+     - +24.88 ps
+     - +35.4 ps
+
+The route ECOs' aim past zero (bank 5 ps, sorter 8 ps) covered what flat timing costs,
+with 0.6 ps to spare in bank 3, which is little: a partition rebuilt later should keep the
+same aim or more. The ``flat_timing`` row is gone from signoff/pending.
+
 Revision B
 ----------
 
@@ -98,3 +131,44 @@ added 45 cells to the bank and removed 5, against the limit of 300 a partition
 (``make eco-count``); the count's check fails on a bank with 301 cells moved
 (``make eco-count-fault``). Scan shift passes through B's chains, chain 1 now 1,459 flops
 long (A: 1,457).
+
+B's top
+-------
+
+ECO 2's top script (``eco/eco2/top.tcl``) runs on the closure top. It replaces the bank
+master with one that has the ``sts_drop`` pin, adds the synthesized count and tile start
+logic (``eco/eco2/top_logic.sv``, 98 cells with 14 scan flops on chain 12), and the ECO
+stage routes it with 0 markers (2026-12-24-eco-b-2). The flow's report on B's bank views
+shows what is left::
+
+    Startpoint: u_bank3 (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: u_regs.drop_count[0]$_SDFF_PP0_
+    worst slack max -26.52
+
+    eco2_100/C                            320.00  395.55  -75.55 (VIOLATED)
+    eco2_102/A                            320.00  364.24  -44.24 (VIOLATED)
+
+The strobes of the outer banks cross the die to the count beside the ring node, and like
+the return nets they detour through the strips. The script puts one repeater on the
+strobes of banks 0 and 3, which is not enough. The next step is the strip repeaters'
+method on the strobe nets, inside the ECO stage, before B's top is signed off.
+
+Clock checks of the top
+-----------------------
+
+The closure top's whole run failed only on its clock checks::
+
+    fail port_skew/func/SS/core_clk: 0.1448 ns (at most 0.05), u_core_reset.resample_second_n[2]$_DFF_P_/CLK at 0.6644, mean 0.5196; 3 of 590 port registers over
+    fail slew/func/TT: 62.064 ps (at most 60), u_input.north_valid[3]$_SDFF_PP0_/CLK; 1 of 1858 pins over
+
+The flow's report gives ``resample_second_n[2]`` its clock 689 ps after the edge before the
+closure ECO and 704 ps after it, so the ECO did not cause it. Its capture clock path ends::
+
+    clkbuf_1_1_0_clknet_region_east_regs/Y (BUFx12_ASAP7_75t_L)   32.5  1495.9
+    clkbuf_far_73673/Y (BUFx12_ASAP7_75t_L)                       128.6  1624.5
+
+The far buffer stands east of bank 3, and its input net comes from the channel west of it
+through the south strip. The slow clock pin sits behind ``wire3663``, a long-wire buffer
+that the repair put on the same region's clock. Both want a clock ECO in the closure stage
+(a far buffer fed from an earlier branch, and the long wire split); they are in
+signoff/pending until then.

@@ -6,7 +6,7 @@ lists in four bank partitions (36 SRAM macros in all), and in the resolve phase 
 pixel's list by depth in a 16-input bitonic network and blends it front to back into one
 RGBA8 pixel. It is built in ASAP7 for a 1.0 GHz core clock with OpenROAD-flow-scripts.
 
-![Routed top level with its five partitions as abstracts (third pass, flow of commit b5ba102)](runs/images/oit_resolver_final.png)
+![Routed top level with its five partitions as abstracts (sixth pass, closure ECO of commit 60ba0a3, 2026-12-24-closure-2)](runs/images/oit_resolver_final.png)
 
 ![Routed bank partition: pool macros along the south edge, heads macro on the east](runs/images/oit_bank_final.png)
 
@@ -16,57 +16,75 @@ their tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Fifth pass (runs/fifth-pass.rst), in progress; the design as a whole is not signed off.
-The outlines are now locked goals. Figures name their run and the flow commit.
+Sixth pass (runs/sixth-pass.rst); the design as a whole is not yet signed off. Figures
+name their run in runs/runs.csv and the commit of the flow that made them.
 
-- Bank: SIGNOFF PASS at its frozen outline, 102.87 um square, 10,582 um2 against 10,650
-  (flow of commit ae113e4, 2026-12-24-signoff-5): setup +44.5 ps, hold +4.57 ps, goals pass.
-- Sorter: rebuilt from the tree with the new hold repair (flow of commit ae113e4,
-  2026-12-24-signoff-6). Setup +3.42 ps (from -7.2), hold +5.35 ps; the run ended
-  SIGNOFF FAIL only on the pending setup row, which had nothing left to excuse and is now
-  removed. A new whole run is due.
-- Top: rebuilt from synthesis on the fifth-pass views (die 581.04 x 159.348 um); its run to
-  GDS and its sign-off had not finished when this was written. The fourth-pass top's
-  figures stand below.
-- Hold repair now goes in a ladder of delay cells (HB4xp67 down to HB1xp67), each placed
-  only where the path keeps 20 ps of setup; the cause is in runs/fifth-pass.rst.
-- Flat timing counts port budgets from the top's own registers, as the top's sign-off and
-  doc/interface.rst do: on the fourth-pass netlists 6 endpoints stay below zero, all hold
-  inside the partitions by less than 1 ps (2026-12-24-flat-2).
-- ECO 1 and ECO 2: patches, tests and sign-off configurations in eco/ and signoff/eco1,
-  signoff/eco2; their function checks pass. ECO 1's netlist ECO is routed on the
-  fifth-pass bank with no marker (42 cells added, 5 removed); its sign-off lacks the
-  patched RTL's synthesized netlist for equivalence. ECO 2's bank script is written, its
-  top script is not.
-- Hand-off views: `make handoff` (handoff.mk), tested on the fourth-pass databases;
-  integration notes in doc/integration.rst.
-- CI (`make test`) passed on a clean clone of commit cc8956e in 57 minutes at low priority
-  beside the flow runs (2026-12-24-ci-1).
+Revision A:
 
-Open (each in [signoff/pending](signoff/pending)): the top's sign-off on the fifth pass
-(slew was 6 pins over on the fourth), the top's levels check until the sorter's new whole
-run, and flat timing on the fifth pass.
+- Bank: SIGNOFF PASS at its frozen outline (flow of commit ae113e4, 2026-12-24-signoff-5):
+  setup +44.5 ps, hold +4.57 ps, goals pass.
+- Sorter: SIGNOFF PASS in a whole run (flow of commit ae113e4, 2026-12-24-signoff-7):
+  setup +3.42 ps, hold +5.35 ps.
+- Top: the routed fifth-pass top with the closure ECO (`make top-closure`, commit 60ba0a3),
+  47 repeaters in the south strip on return nets that detour around a bank. Its slew misses
+  are gone (18 before, none at sign-off) and setup and hold pass. Its whole run
+  (2026-12-24-signoff-8) fails only on the clock checks: 3 port registers 145 ps late on far
+  clock buffers whose net crosses bank 3 through the strip, and one clock pin at 62.1 ps of
+  slew at TT against 60. Both come from the fifth-pass clock tree, and both are in
+  signoff/pending.
+- Flat timing of the three levels together passes with no endpoint below zero, the least
+  margins being setup +4.2 ps in the sorter and hold +0.6 ps in bank 3 (2026-12-24-flat-3).
+- Own checks on the sixth pass: scan shift, four-state reset, routed targets, clock report,
+  IR drop sum and flat timing pass.
+
+Revision B (A with ECO 1 and then ECO 2, `make signoff-b`):
+
+- Bank: SIGNOFF PASS (2026-12-24-signoff-b-1): setup +44.49 ps, hold +4.44 ps, the repeat
+  burst at 1,024 cycles and DROP_COUNT at 4,095 in both of its tests. 45 cells added and
+  5 removed against A, of 300 allowed; scan shift passes through the longer chain.
+- Top: ECO 2's netlist ECO (98 cells, 14 scan flops on chain 12, 0 routing markers) on the
+  closure top and B's bank views. The flow's report reads setup -26.5 ps on the strobe from
+  bank 3 to `u_regs.drop_count` and two slew misses on the strobe nets; not signed off.
+
+Open: the top's clock checks (A and B), B's top timing on the drop strobes, and a clean
+`make signoff` of both revisions from an empty build folder, which takes longer than one
+working session on this machine (the sorter alone about four hours). Release 1.0 is not
+marked.
 
 ## Targets
 
+Revision A, sixth pass. The bank and sorter are the fifth-pass databases; the top is the
+closure ECO's (scripts of commit 60ba0a3).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed | 1.0 ns | bank +44.5 ps, sorter +3.42 ps, top +24.9 ps (fourth pass) | 2026-12-24-signoff-5, -6, -3 |
-| Hold at SS, TT and FF | no miss | bank +4.57 ps, sorter +5.35 ps, top +15.0 ps (fourth pass) | as above |
-| Static IR drop | 0.75% per partition, 2.25% at the top, 3% summed | bank 0.57%, sorter 0.11%, top 2.14% (13.46 mV), summed at most 2.71% (17.06 mV at bank 2) | 2026-12-24-signoff-1, -2 and -4, `make ir-sum` on them |
-| DRC, LVS | no class beyond a stock block's | bank, sorter and top pass | 2026-12-24-signoff-1, -2, -4 |
-| Clock pin slew at TT | at most 60 ps | bank, sorter and top pass | 2026-12-24-signoff-1, -2, -3 |
-| Port skew | 50 ps | bank and sorter pass, top 45.3 ps | as above |
-| Clock skew | recorded | top 213.6 ps at SS (1,758 registers at 450 to 664 ps, mean 538 ps; partition clock pins 125 to 232 ps before the mean) | `make clock-report` on the fourth-pass top, commit 772ab49 |
+| Core clock at SS, routed | 1.0 ns | bank +44.5 ps, sorter +3.42 ps, top +35.4 ps | 2026-12-24-signoff-5, -7, -8 |
+| Hold at SS, TT and FF | no miss | bank +4.57 ps, sorter +5.35 ps, top +13.9 ps | as above |
+| Slew, capacitance | Liberty's | pass at every level (the top's 18 slew misses mended by the closure ECO) | as above |
+| Static IR drop | 0.75% per partition, 2.25% at the top, 3% summed | bank 0.51%, sorter 0.11%, top 1.80% (12.6 mV); summed at most 2.56% (16.12 mV at bank 3) | 2026-12-24-signoff-5, -7, -8; `make ir-sum` |
+| DRC, LVS | no class beyond a stock block's | bank, sorter and top pass | as above |
+| Clock pin slew at TT | at most 60 ps | bank and sorter pass; top **62.1 ps** on one pin (pending) | as above |
+| Port skew | 50 ps | bank and sorter pass; top **144.8 ps**, 3 of 590 port registers (pending) | as above |
+| Clock skew | recorded | top 268 ps at SS, latency 520 ps | 2026-12-24-signoff-8 |
 | Tile time | at most 4,200 cycles | 4,143 | bench `+test=workload`, every sign-off run |
 | Append rate | 1,024 quads in at most 1,024 cycles | 1,024 | bench `+test=workload`, every sign-off run |
 | Slot end to pixel | fixed, at most 24 cycles | 22, by RTL assertion in every run | bench |
+| Outlines | bank 10,650, sorter 13,600, top 94,200 um2 | 10,582, 13,248 and 92,588 um2 | goals of the runs above |
 | Bank utilization, aspect | 46%, near square | 46.0% placed, 1.00 | `scripts/check_targets.py` on the fifth-pass placement, commit 33a11c1 |
 | Sorter utilization, aspect | 50%, about 1.4:1 | 51.2% placed, 1.40 | 2026-12-22-place-2 |
-| Top channels and strips | at most 12 um | 11.90 to 11.99 um | top floorplan, commit b5ba102 |
-| SLVT share, routing layers | at most 32%; partitions M2 to M6, top to M7 | pass at every level | `make targets-final`, commit b5ba102 |
-| Coverage | 90% of lines and branches | passed at every level | sign-off runs above |
-| Mutants | 26 of 30, 14 of 20 in control | passed at every level | sign-off runs above |
+| Top channels and strips | at most 12 um | 11.90 to 11.99 um | `make targets-final` on the closure top |
+| SLVT share, routing layers | at most 32%; partitions M2 to M6, top to M7 | pass at every level (top 2.1% SLVT, M2 to M7) | `make targets-final` on the closure top |
+| Scan shift | every chain | passes at every level, the top with 14 chains | `make scan-shift`, sixth pass |
+| Coverage, mutants | 90% of lines and branches; mutants as locked | pass at every level | sign-off runs above |
+
+Revision B. The sorter is A's.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Bank: every sign-off check and goal | as A, plus the repeat burst (1,024 cycles) and DROP_COUNT (4,095) | SIGNOFF PASS; setup +44.49 ps, hold +4.44 ps | 2026-12-24-signoff-b-1 |
+| Cells changed per partition | at most 300 | bank 45 added, 5 removed | `make eco-count` |
+| Head read path at SS | recorded | A +606.5 ps, B +551.0 ps (+539.9 ps on the forward) | runs/sixth-pass.rst |
+| Top | as A | not signed off: flow setup -26.5 ps on bank 3's drop strobe, 2 slew misses | 2026-12-24-eco-b-2, 2026-12-24-signoff-b-2 |
 
 Records of the runs are in [runs/](runs/runs.csv), and the sign-off figures that
 `signoff --record` writes are in [runs/signoff.csv](runs/signoff.csv).
@@ -96,8 +114,12 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, which CI runs (about 30 minutes on 15 cores): model tests, lock to mutants at each level, every level through placement, the bank's placed-design checks, `signoff --early` and the target check at every level |
+| `make test` | The test command, which CI runs (85 minutes at low priority beside two sign-off runs, 2026-12-24-ci-2): model tests, lock to mutants at each level, every level through placement, the bank's placed-design checks, `signoff --early` and the target check at every level |
 | `scripts/run_bench.sh` | Builds the testbench with Verilator and runs every run |
 | `make bank-place`, `make sort-place`, `make top-place` | The flow of one level through placement, restarting at the first stage whose inputs changed |
 | `make bank-final`, `make sort-final`, `make top-final` | The same to GDS (stages `cts`, `grt`, `route` and `final` in between); the top uses the partitions' views from their routed databases, or from placement with `PARTITION_VIEWS=3_place` as in CI |
-| `make signoff` | Every level to GDS, `signoff run` at each level, then the project's own checks (`scan-shift`, `four-state`, `flat-timing`, `targets-final`, `clock-report`, `ir-sum`); takes hours |
+| `make top-closure` | The closure ECO on the routed top (repeaters in the strips), in the flow variant `closure` that sign-off and the own checks read |
+| `make signoff` | Every level to GDS and the top's closure ECO, `signoff run` at each level, then the project's own checks (`scan-shift`, `four-state`, `flat-timing`, `targets-final`, `clock-report`, `ir-sum`); takes hours |
+| `make signoff-b` | Revision B from A's routed databases: ECO 1's and ECO 2's stages, B's bank views and synthesized netlists, sign-off of B's bank and top, scan shift, flat timing and the ECO cell count |
+| `make eco-count`, `make eco-count-fault` | Cells that each ECO adds, moves or resizes per partition against A, and the same check on a bank with 301 cells moved, which must fail |
+| `make handoff-a`, `make handoff-b` | Hand-off views of one revision (doc/integration.rst) |
