@@ -55,3 +55,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-signoff-8,60ba0a3,oit_resolver,signoff (full),35.4,0.0,13.9,0,0,1432,90965,,"closure top: SIGNOFF FAIL on clocks only (28 checks pass, levels and goals included): port skew 144.8 ps on 3 of 590 port registers behind far clock buffers, clock pin slew 62.1 ps at TT on one pin; slew now passes; IR 1.80%; see sixth-pass.rst and reports/oit_resolver-signoff.txt"
 2026-12-24-ci-2,ef6bdb6,all,CI (make test),,,,,,,,,"clean clone, empty HOME, nice 19 beside the top's sign-off and B's top ECO: test: 5 passed, 0 failed in 85 minutes"
 2026-12-24-flat-3,ef6bdb6,all,flat timing,4.2,0.0,0.6,,,,,,"fifth-pass bank and sorter with the closure top, each from its sign-off run: PASS, 0 endpoints below zero; worst setup in the sorter +4.2 ps (SS), worst hold bank 3 +0.6 ps and the sorter +2.9 ps (FF, func), 5 to 12 ps under their own runs"
+2026-12-24-signoff-b-2,ef6bdb6,oit_resolver,signoff (full),-26.5,-241.4,14.4,0,0,,,,"revision B's top: SIGNOFF FAIL on slack (u_bank3/sts_drop to u_regs.drop_count[0], 10 endpoints) and slew (2 pins on the strobe nets, 396 ps); clocks open under A's pending rows; frozen, equiv, bench, gatesim, lvs, drc and goals pass; see reports/oit_resolver-b-signoff.txt"

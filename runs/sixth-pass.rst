@@ -153,6 +153,15 @@ the return nets they detour through the strips. The script puts one repeater on 
 strobes of banks 0 and 3, which is not enough. The next step is the strip repeaters'
 method on the strobe nets, inside the ECO stage, before B's top is signed off.
 
+B's top's whole run (2026-12-24-signoff-b-2) confirms it::
+
+    fail setup/func/SS: -0.026524 ns (at least 0), u_bank3/sts_drop to u_regs.drop_count[0]$_SDFF_PP0_/D; 10 of 4963 endpoints miss, by 0.2414 ns in all
+    fail slew/func/SS: 2 pins over; worst eco2_100/C 0.3955 ns (at most 0.32), eco2_102/A 0.3642 ns (at most 0.32)
+    SIGNOFF FAIL oit_resolver-b (not signed off): 27 passed; failed: slack, electrical; open: clocks; ...
+
+Everything else passes, equivalence of the ECO netlist with the patched RTL, frozen
+against the closure top, the bench with its DROP_COUNT goals and gate simulation among it.
+
 Clock checks of the top
 -----------------------
 

@@ -43,8 +43,10 @@ Revision B (A with ECO 1 and then ECO 2, `make signoff-b`):
   burst at 1,024 cycles and DROP_COUNT at 4,095 in both of its tests. 45 cells added and
   5 removed against A, of 300 allowed; scan shift passes through the longer chain.
 - Top: ECO 2's netlist ECO (98 cells, 14 scan flops on chain 12, 0 routing markers) on the
-  closure top and B's bank views. The flow's report reads setup -26.5 ps on the strobe from
-  bank 3 to `u_regs.drop_count` and two slew misses on the strobe nets; not signed off.
+  closure top and B's bank views. Its whole run (2026-12-24-signoff-b-2) passes 27 checks,
+  equivalence with the patched RTL, frozen, bench and goals among them, and fails on setup
+  (-26.5 ps from bank 3's strobe to `u_regs.drop_count`) and slew (2 pins on the strobe
+  nets); its clock checks stand open under A's pending rows. Not signed off.
 
 Open: the top's clock checks (A and B), B's top timing on the drop strobes, and a clean
 `make signoff` of both revisions from an empty build folder, which takes longer than one
@@ -84,7 +86,7 @@ Revision B. The sorter is A's.
 | Bank: every sign-off check and goal | as A, plus the repeat burst (1,024 cycles) and DROP_COUNT (4,095) | SIGNOFF PASS; setup +44.49 ps, hold +4.44 ps | 2026-12-24-signoff-b-1 |
 | Cells changed per partition | at most 300 | bank 45 added, 5 removed | `make eco-count` |
 | Head read path at SS | recorded | A +606.5 ps, B +551.0 ps (+539.9 ps on the forward) | runs/sixth-pass.rst |
-| Top | as A | not signed off: flow setup -26.5 ps on bank 3's drop strobe, 2 slew misses | 2026-12-24-eco-b-2, 2026-12-24-signoff-b-2 |
+| Top | as A | not signed off: setup -26.5 ps on bank 3's drop strobe, 2 slew misses; 27 checks pass | 2026-12-24-signoff-b-2 |
 
 Records of the runs are in [runs/](runs/runs.csv), and the sign-off figures that
 `signoff --record` writes are in [runs/signoff.csv](runs/signoff.csv).
