@@ -72,13 +72,14 @@ $(eval $(call level,sort,oit_sort))
 $(eval $(call level,top,oit_resolver))
 
 # Closure ECO on the routed top: repeaters half-way along the return nets that detour
-# through the strips (flow/scripts/strip_repeaters.tcl), in the top's flow variant
-# 'closure', which sign-off and the own checks read. It reruns when the final stage
-# or its scripts change.
+# through the strips (flow/scripts/strip_repeaters.tcl), then new clock branches for
+# the port registers that the tree left late (flow/scripts/clock_eco.tcl), in the top's
+# flow variant 'closure', which sign-off and the own checks read. It reruns when the
+# final stage or its scripts change.
 include eco/stage.mk eco/count.mk
 TOP_FINAL := build/flow/oit_resolver/results/asap7/oit_resolver/closure
-CLOSURE_INPUTS := flow/scripts/strip_repeaters.tcl eco/eco_stage.tcl eco/stage.mk
-$(eval $(call eco_stage,closure,oit_resolver,flow/scripts/strip_repeaters.tcl,build/flow/oit_resolver/results/asap7/oit_resolver/6_final,build/flow/oit_resolver/objects/asap7/oit_resolver/6_final/vars.sh,6_final,build/flow/oit_resolver))
+CLOSURE_INPUTS := flow/scripts/strip_repeaters.tcl flow/scripts/clock_eco.tcl flow/scripts/eco_place.tcl eco/eco_stage.tcl eco/stage.mk
+$(eval $(call eco_stage,closure,oit_resolver,flow/scripts/strip_repeaters.tcl flow/scripts/clock_eco.tcl,build/flow/oit_resolver/results/asap7/oit_resolver/6_final,build/flow/oit_resolver/objects/asap7/oit_resolver/6_final/vars.sh,6_final,build/flow/oit_resolver))
 
 .PHONY: top-closure
 top-closure: top-final

@@ -514,10 +514,113 @@ foreach net [concat [dict values $new_nets] $created_taps] {
 }
 settle $added
 
-# A strobe or the tile start that crosses the die gets a repeater half-way, since nothing
-# repairs the nets in the ECO stage. Loads over 100 um from their driver are long.
+# A strobe or the tile start that crosses the die gets a chain of repeaters, one for each
+# 60 um of the straight line to its far loads, spread evenly along it, since nothing
+# repairs the nets in the ECO stage. Loads over 100 um from their driver are far. With one
+# BUFx4f_ASAP7_75t_R half-way, bank 3's strobe (about 250 um) came to the adder with 169 ps
+# of slew, and B's first top sign-off run missed setup by 26.5 ps on it (2026-12-24-signoff-b-2).
+# The chain follows the shortest path round the partitions, found on a 4 um grid of the
+# die, to the farthest far load: a straight line from bank 3's pin to the adder crosses the
+# sorter, and the route goes round it through the north strip.
 set reach [expr {100 * $units}]
+set spacing [expr {60 * $units}]
 set repeaters {}
+set grid [expr {4 * $units}]
+set die [$block getDieArea]
+set columns [expr {[$die xMax] / $grid}]
+set grid_rows [expr {[$die yMax] / $grid}]
+set blocked [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set column 0} {$column < $columns} {incr column} {
+    set cx [expr {($column + 0.5) * $grid}]
+    if {$cx < [$box xMin] - $units || $cx > [$box xMax] + $units} {
+      continue
+    }
+    for {set row 0} {$row < $grid_rows} {incr row} {
+      set cy [expr {($row + 0.5) * $grid}]
+      if {$cy >= [$box yMin] - $units && $cy <= [$box yMax] + $units} {
+        dict set blocked "$column $row" 1
+      }
+    }
+  }
+}
+
+proc grid_cell {point} {
+  global grid columns grid_rows
+  lassign $point x y
+  return [list [expr {min($columns - 1, max(0, int($x / $grid)))}] [expr {min($grid_rows - 1, max(0, int($y / $grid)))}]]
+}
+
+# The free grid cell nearest a cell: a pin on a partition's edge, or a new cell whose
+# place before legalization falls on a partition
+proc free_cell {cell} {
+  global columns grid_rows blocked
+  set seen [dict create $cell 1]
+  set queue [list $cell]
+  set head 0
+  while {$head < [llength $queue]} {
+    set cell [lindex $queue $head]
+    incr head
+    if {![dict exists $blocked $cell]} {
+      return $cell
+    }
+    lassign $cell column row
+    foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+      set next [list [expr {$column + $dx}] [expr {$row + $dy}]]
+      lassign $next nx ny
+      if {$nx >= 0 && $ny >= 0 && $nx < $columns && $ny < $grid_rows && ![dict exists $seen $next]} {
+        dict set seen $next 1
+        lappend queue $next
+      }
+    }
+  }
+  utl::error FLW 905 "no free grid cell on the die"
+}
+
+# Grid cell centres from one point to another, round the partitions, each end taken to
+# the free cell nearest it
+proc grid_path {from to} {
+  global grid columns grid_rows blocked
+  set start [free_cell [grid_cell $from]]
+  set goal [free_cell [grid_cell $to]]
+  set previous [dict create $start {}]
+  set queue [list $start]
+  set head 0
+  while {$head < [llength $queue]} {
+    set cell [lindex $queue $head]
+    incr head
+    if {$cell eq $goal} {
+      break
+    }
+    lassign $cell column row
+    foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+      set next [list [expr {$column + $dx}] [expr {$row + $dy}]]
+      lassign $next nx ny
+      if {$nx < 0 || $ny < 0 || $nx >= $columns || $ny >= $grid_rows || [dict exists $previous $next]} {
+        continue
+      }
+      if {[dict exists $blocked $next]} {
+        continue
+      }
+      dict set previous $next $cell
+      lappend queue $next
+    }
+  }
+  if {![dict exists $previous $goal]} {
+    utl::error FLW 905 "no path round the partitions from $from to $to"
+  }
+  set path {}
+  for {set cell $goal} {$cell ne {}} {set cell [dict get $previous $cell]} {
+    lassign $cell column row
+    set path [linsert $path 0 [list [expr {int(($column + 0.5) * $grid)}] [expr {int(($row + 0.5) * $grid)}]]]
+  }
+  return $path
+}
+
 foreach net [concat [lmap bank {0 1 2 3} { dict get $taps [port bank_drop $bank] }] [dict values $new_nets]] {
   set driver [driver_of $net]
   set start_point [point_of $driver]
@@ -530,31 +633,37 @@ foreach net [concat [lmap bank {0 1 2 3} { dict get $taps [port bank_drop $bank]
   if {[llength $far] == 0} {
     continue
   }
-  set x 0
-  set y 0
+  set farthest {}
   foreach iterm $far {
-    lassign [point_of $iterm] load_x load_y
-    set x [expr {$x + $load_x / [llength $far]}]
-    set y [expr {$y + $load_y / [llength $far]}]
+    if {$farthest eq {} || [distance [point_of $iterm] $start_point] > [distance [point_of $farthest] $start_point]} {
+      set farthest $iterm
+    }
   }
-  set number [llength $repeaters]
-  set repeater [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] eco2_repeater_$number]
-  set far_net [odb::dbNet_create $block "[$net getName]_far"]
-  dict set new_net_ids [$far_net getId] 1
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $far_net
-  [$repeater findITerm VDD] connect [$block findNet VDD]
-  [$repeater findITerm VSS] connect [$block findNet VSS]
+  set path [grid_path $start_point [point_of $farthest]]
+  set length [expr {([llength $path] - 1) * $grid}]
+  set count [expr {max(1, int($length / $spacing))}]
+  set previous $net
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set number [llength $repeaters]
+    set repeater [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] eco2_repeater_$number]
+    set next_net [odb::dbNet_create $block "[$net getName]_far[expr {$stage < $count ? $stage : {}}]"]
+    dict set new_net_ids [$next_net getId] 1
+    [$repeater findITerm A] connect $previous
+    [$repeater findITerm Y] connect $next_net
+    [$repeater findITerm VDD] connect [$block findNet VDD]
+    [$repeater findITerm VSS] connect [$block findNet VSS]
+    dict set positions $repeater [lindex $path [expr {int(round(double($stage) * ([llength $path] - 1) / ($count + 1)))}]]
+    dict set held $repeater 1
+    lappend repeaters $repeater
+    lappend added $repeater
+    set previous $next_net
+  }
   foreach iterm $far {
     $iterm disconnect
-    $iterm connect $far_net
+    $iterm connect $previous
   }
-  dict set positions $repeater [list [expr {([lindex $start_point 0] + $x) / 2}] [expr {([lindex $start_point 1] + $y) / 2}]]
-  dict set held $repeater 1
-  lappend repeaters $repeater
-  lappend added $repeater
-  utl::info FLW 906 [format "%s repeats %s for %d load(s) %.0f um away" [$repeater getName] [$net getName] \
-    [llength $far] [expr {[distance [list $x $y] $start_point] / double($units)}]]
+  utl::info FLW 906 [format "%d repeater(s), the last %s, repeat %s for %d load(s), %.0f um round the partitions" \
+    $count [$repeater getName] [$net getName] [llength $far] [expr {$length / double($units)}]]
 }
 settle $added
 
@@ -759,9 +868,12 @@ for {set bank 0} {$bank < 4} {incr bank} {
     utl::error FLW 909 "u_bank$bank/sts_drop is not on [bus bank_drop $bank]"
   }
   set reached {}
-  foreach iterm [signal_loads $net] {
+  set loads [signal_loads $net]
+  while {[llength $loads] > 0} {
+    set iterm [lindex $loads 0]
+    set loads [lrange $loads 1 end]
     if {[lsearch -exact $repeaters [$iterm getInst]] >= 0} {
-      lappend reached {*}[signal_loads [pin_net [$iterm getInst] Y]]
+      lappend loads {*}[signal_loads [pin_net [$iterm getInst] Y]]
     } else {
       lappend reached $iterm
     }

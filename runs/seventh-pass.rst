@@ -1,0 +1,95 @@
+Seventh pass: clock ECO at the top, revision B's strobe chains
+==============================================================
+
+This pass kept the fifth-pass databases of the bank and the sorter. It added a clock ECO to
+the top's closure stage, rebuilt revision B's top from the new closure with repeater chains
+on the drop strobes, and built ECO 2's bank on A alone. Figures name their run in
+``runs/runs.csv``.
+
+Top clock checks
+----------------
+
+The closure top's whole run (2026-12-24-signoff-8) failed only on the clock checks::
+
+    port_skew/func/SS/core_clk  0.1448 ns (at most 0.05), u_core_reset.resample_second_n[2]$_DFF_P_/CLK at 0.6644, mean 0.5196; 3 of 590 port registers over
+    slew/func/TT                62.064 ps (at most 60), u_input.north_valid[3]$_SDFF_PP0_/CLK; 1 of 1858 pins over
+
+The arrivals that sign-off lists per clock pin (the mean of the early and late arrival) were
+read back in a timing session on the closure top with the flow's extraction, and agree with
+sign-off's to 0.1 ps. The three port registers over the limit at SS are:
+
+==========================================  ==========  ============================================
+Register                                    arrival     clock path
+==========================================  ==========  ============================================
+``u_core_reset.resample_second_n[2]``       664.4 ps    ``clkbuf_far_73673``, east of bank 3
+``u_pixel_out.second_valid``                663.8 ps    ``clkbuf_far_63672``, east of bank 3
+``u_input.north_valid[3]``                  570.0 ps    end of ``wire3663``'s net, north strip
+==========================================  ==========  ============================================
+
+Both far buffers east of bank 3 hang on ``clkbuf_1_1_0_clknet_region_east_regs`` at
+(463, 42) um, west of the bank. Their net runs round bank 3 through the south strip: 253 ps
+of slew and 76 ps of wire at their inputs, and a far buffer of 52 ps behind that.
+``wire3663`` (a BUFx16f at (413, 117) um) drives 18 fF that reach three far buffers 70 um to
+the west; ``north_valid[3]`` sits part-way along that wire and sees 64 ps of slew at SS.
+Both were in the fifth-pass tree; the closure ECO did not touch them.
+
+The fix is a second script in the closure stage, ``flow/scripts/clock_eco.tcl``. Each sink
+goes onto a new branch, a chain of the tree's own BUFx12, from an earlier point of the tree
+nearby:
+
+- The two far buffers east of bank 3 take two new stages from ``delaybuf_9_core_clk`` at
+  (546, 9) um, in the south strip east of the bank, which drives the pixel stage's second
+  clock gate; its output is at 460 ps late at SS.
+- ``north_valid[3]`` takes two new stages from ``delaybuf_10_core_clk`` at (351, 137) um,
+  478 ps late at SS.
+
+The number of stages was chosen in a timing session on the closure top with the
+placement estimate for every net, before and after the edit, against the mean arrival of
+all clock pins under the same estimate (sign-off's mean of the port registers is 20 ps
+above that mean at SS):
+
+Arrival less the mean of all clock pins, under the same estimate:
+
+=========================================  ==================  ==================
+Clock pin                                   before, SS/TT/FF    after, SS/TT/FF
+=========================================  ==================  ==================
+``resample_second_n[2]``                    +141/+109/+91 ps    +30/+23/+18 ps
+``second_valid``                            +142/+110/+92 ps    +29/+22/+18 ps
+``north_valid[3]``                          +75/+55/+45 ps      +26/+20/+16 ps
+=========================================  ==================  ==================
+
+The slew at ``north_valid[3]`` fell from 71 to 13 ps at SS under the estimate. Hold from
+these registers kept at least 53 ps at SS under the estimate (scan paths).
+
+The legalization of the new cells is shared with the strip repeaters
+(``flow/scripts/eco_place.tcl``), which gives the same placement for those as before.
+
+First run of the clock ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closure stage with the strip repeaters and the first two moves (2026-12-24-closure-3,
+61 minutes at 8 threads) routed to 0 markers. A timing-only sign-off run on it
+(2026-12-24-signoff-9, ``--only timing``) read::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        hold/func/FF: -0.012144 ns, u_core_reset.resample_second_n[2]$_DFF_P_/QN to u_pixel_out.first_rgba[15]$_DFF_P_/SI; 2 of 4933 endpoints miss
+    FAIL  clocks       pending/slew/*: nothing fails under the pending row oit_resolver:clocks:slew/*: remove the row
+                       port_skew/func/SS/core_clk: 0.076215 ns (at most 0.05), u_pixel_out.first_rgba[10]$_DFF_P_/CLK at 0.5957, mean 0.5195; 1 of 590 port registers over
+
+The moved registers came out at 512 ps (``resample_second_n[2]``), 511 ps
+(``second_valid``) and 507 ps (``north_valid[3]``) against the mean of 520 ps, and the clock
+slew check passed, so the slew row left signoff/pending. Two things were left:
+
+- ``u_pixel_out.first_rgba[10]``, 76 ps late. It takes ``scan_in[12]`` as the head of
+  chain 12, so it is a port register in the functional mode, where the scan inputs have
+  budgets. It had been over in 2026-12-24-signoff-8 too (605 ps): that run's report named
+  only the worst of the three, and ``north_valid[3]`` (570 ps, not a port register) had been
+  taken for the third. It keeps its gated clock: the third move hangs it on one new buffer
+  at the first clock gate's output, above the gated tree's three levels.
+- Hold at FF on two scan paths from the moved registers into registers that stay late
+  (-12.1 and -4.1 ps), and a third to come with the third move (first_rgba[10] to
+  first_index[0]/SI, +20.4 ps before it). Each of the three scan inputs gets one
+  HB4xp67_ASAP7_75t_R in the same script; their setup slack at SS is 790 to 860 ps.
+
+Under the placement estimate at SS, ``first_rgba[10]`` moves from +72 to +20 ps against
+the mean of all clock pins, with 16 ps of clock slew.
