@@ -56,3 +56,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-ci-2,ef6bdb6,all,CI (make test),,,,,,,,,"clean clone, empty HOME, nice 19 beside the top's sign-off and B's top ECO: test: 5 passed, 0 failed in 85 minutes"
 2026-12-24-flat-3,ef6bdb6,all,flat timing,4.2,0.0,0.6,,,,,,"fifth-pass bank and sorter with the closure top, each from its sign-off run: PASS, 0 endpoints below zero; worst setup in the sorter +4.2 ps (SS), worst hold bank 3 +0.6 ps and the sorter +2.9 ps (FF, func), 5 to 12 ps under their own runs"
 2026-12-24-signoff-b-2,ef6bdb6,oit_resolver,signoff (full),-26.5,-241.4,14.4,0,0,,,,"revision B's top: SIGNOFF FAIL on slack (u_bank3/sts_drop to u_regs.drop_count[0], 10 endpoints) and slew (2 pins on the strobe nets, 396 ps); clocks open under A's pending rows; frozen, equiv, bench, gatesim, lvs, drc and goals pass; see reports/oit_resolver-b-signoff.txt"
+2026-12-24-closure-3,2c40837,oit_resolver,closure ECO (flow),,,,0,0,,,,"strip repeaters as before and the first version of flow/scripts/clock_eco.tcl (two moves, uncommitted; 70634ca holds the next): 4 clock buffers, 0 routing markers, 61 minutes at 8 threads; see seventh-pass.rst"
+2026-12-24-signoff-9,2c40837,oit_resolver,signoff (timing only),35.4,0.0,-12.1,,,,,,"--only timing on 2026-12-24-closure-3: clock slew passes; the moved port registers at 507 to 512 ps against a mean of 520; first_rgba[10] (head of chain 12) 76 ps over the port skew limit; hold -12.1 ps at FF on resample_second_n[2] to first_rgba[15]/SI and -4.1 ps on north_valid[3] to ctl_resolve[3]/SI"
