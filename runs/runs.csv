@@ -58,3 +58,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-signoff-b-2,ef6bdb6,oit_resolver,signoff (full),-26.5,-241.4,14.4,0,0,,,,"revision B's top: SIGNOFF FAIL on slack (u_bank3/sts_drop to u_regs.drop_count[0], 10 endpoints) and slew (2 pins on the strobe nets, 396 ps); clocks open under A's pending rows; frozen, equiv, bench, gatesim, lvs, drc and goals pass; see reports/oit_resolver-b-signoff.txt"
 2026-12-24-closure-3,2c40837,oit_resolver,closure ECO (flow),,,,0,0,,,,"strip repeaters as before and the first version of flow/scripts/clock_eco.tcl (two moves, uncommitted; 70634ca holds the next): 4 clock buffers, 0 routing markers, 61 minutes at 8 threads; see seventh-pass.rst"
 2026-12-24-signoff-9,2c40837,oit_resolver,signoff (timing only),35.4,0.0,-12.1,,,,,,"--only timing on 2026-12-24-closure-3: clock slew passes; the moved port registers at 507 to 512 ps against a mean of 520; first_rgba[10] (head of chain 12) 76 ps over the port skew limit; hold -12.1 ps at FF on resample_second_n[2] to first_rgba[15]/SI and -4.1 ps on north_valid[3] to ctl_resolve[3]/SI"
+2026-12-24-closure-4,70634ca,oit_resolver,closure ECO (flow),35.4,0.0,13.9,0,0,,,,"strip repeaters (47) and flow/scripts/clock_eco.tcl: three clock moves (5 buffers) and 3 HB4xp67 on scan inputs, 0 routing markers, 54 minutes at 8 threads beside two other runs; see seventh-pass.rst"
+2026-12-24-signoff-10,70634ca,oit_resolver,signoff (timing only),35.4,0.0,13.9,,,,,,"--only timing on 2026-12-24-closure-4: slack, electrical and every clock item pass; port skew 39.9 ps at SS (worst u_regs.lane_error, early), clock pin slew 45.5 ps at TT; clocks failed only because the port skew pending row had nothing left under it, so signoff/pending is now empty"

@@ -93,3 +93,28 @@ slew check passed, so the slew row left signoff/pending. Two things were left:
 
 Under the placement estimate at SS, ``first_rgba[10]`` moves from +72 to +20 ps against
 the mean of all clock pins, with 16 ps of clock slew.
+
+Second run of the clock ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the third move and the three delay cells (2026-12-24-closure-4, commit 70634ca, 0
+routing markers), the timing-only sign-off run (2026-12-24-signoff-10) read::
+
+    PASS  slack        39 of 39 items passed
+    port_skew/func/SS/core_clk pass 0.039862 ns (at most 0.05), u_regs.lane_error$_SDFF_PP0_/CLK at 0.4798, mean 0.5196; 0 of 590 port registers over
+    port_skew/func/TT/core_clk pass 0.031389 ns (at most 0.05), u_tile_seq.state[1]$_DFF_P_/CLK at 0.3645, mean 0.3959
+    port_skew/func/FF/core_clk pass 0.028363 ns (at most 0.05), u_tile_seq.state[1]$_DFF_P_/CLK at 0.298, mean 0.3264
+    slew/func/TT pass 45.493 ps (at most 60), u_input.near_valid[0]$_SDFF_PP0_/CLK; 0 of 1858 pins over
+    figures: setup_slack_ns=0.035363 hold_slack_ns=0.013905
+
+The clocks check failed only on the port skew pending row, which had nothing left under it;
+that row left signoff/pending, which is now empty.
+
+===============================  ======================  ======================
+Clock check at the top            2026-12-24-signoff-8    2026-12-24-signoff-10
+===============================  ======================  ======================
+Port skew at SS (limit 50 ps)     144.8 ps, 3 over        39.9 ps, none over
+Clock pin slew at TT (60 ps)      62.1 ps, 1 over         45.5 ps, none over
+Setup at SS                       +35.4 ps                +35.4 ps
+Hold (worst corner)               +13.9 ps                +13.9 ps
+===============================  ======================  ======================
