@@ -515,10 +515,16 @@ foreach net [concat [dict values $new_nets] $created_taps] {
 settle $added
 
 # A strobe or the tile start that crosses the die gets a chain of repeaters, one for each
-# 60 um of the straight line to its far loads, spread evenly along it, since nothing
-# repairs the nets in the ECO stage. Loads over 100 um from their driver are far. With one
-# BUFx4f_ASAP7_75t_R half-way, bank 3's strobe (about 250 um) came to the adder with 169 ps
-# of slew, and B's first top sign-off run missed setup by 26.5 ps on it (2026-12-24-signoff-b-2).
+# 60 um of its path to its far loads, since nothing repairs the nets in the ECO stage. Loads
+# over 100 um from their driver are far. The first repeater stands by the driver, so that
+# a bank's strobe pin drives a few femtofarads, and the others are spread evenly along the
+# rest of the path. They are SLVT buffers.
+# - With one BUFx4f_ASAP7_75t_R half-way, bank 3's strobe (about 250 um) came to the adder
+#   with 169 ps of slew, and B's first top sign-off run missed setup by 26.5 ps on it
+#   (2026-12-24-signoff-b-2).
+# - With five BUFx4f_ASAP7_75t_L spread evenly along the path, the slew misses went and the
+#   miss fell to 14.3 ps (2026-12-24-signoff-b-3): the bank's pin still drove 11.6 fF to the
+#   first repeater (378 ps from its clock pin), and the five stages took 217 ps.
 # The chain follows the shortest path round the partitions, found on a 4 um grid of the
 # die, to the farthest far load: a straight line from bank 3's pin to the adder crosses the
 # sorter, and the route goes round it through the north strip.
@@ -645,14 +651,20 @@ foreach net [concat [lmap bank {0 1 2 3} { dict get $taps [port bank_drop $bank]
   set previous $net
   for {set stage 1} {$stage <= $count} {incr stage} {
     set number [llength $repeaters]
-    set repeater [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] eco2_repeater_$number]
+    set repeater [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_SL] eco2_repeater_$number]
     set next_net [odb::dbNet_create $block "[$net getName]_far[expr {$stage < $count ? $stage : {}}]"]
     dict set new_net_ids [$next_net getId] 1
     [$repeater findITerm A] connect $previous
     [$repeater findITerm Y] connect $next_net
     [$repeater findITerm VDD] connect [$block findNet VDD]
     [$repeater findITerm VSS] connect [$block findNet VSS]
-    dict set positions $repeater [lindex $path [expr {int(round(double($stage) * ([llength $path] - 1) / ($count + 1)))}]]
+    set last [expr {[llength $path] - 1}]
+    if {$stage == 1} {
+      set at [expr {min(1, $last)}]
+    } else {
+      set at [expr {min($last, 1 + int(round(double($stage - 1) * ($last - 1) / $count)))}]
+    }
+    dict set positions $repeater [lindex $path $at]
     dict set held $repeater 1
     lappend repeaters $repeater
     lappend added $repeater
