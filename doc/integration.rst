@@ -101,12 +101,11 @@ derates on cells and wires.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures below are from the fourth pass, the latest routed databases with a sign-off
-run. Revision A's databases are built again after it (the bank at its frozen outline of
-102.87 um and the top 581.04 um wide), and these tables are to be replaced with that
-build's figures once its sign-off has run.
+The figures below are from revision A's databases as signed off: the fifth-pass bank and
+sorter, and the top after its closure stage (seventh pass, scripts of commit 70634ca). The
+means are the sign-off runs' own per-register arrivals, averaged here.
 
-.. list-table:: Mean clock arrival at each level's own registers (ps), fourth pass
+.. list-table:: Mean clock arrival at each level's own registers (ps)
    :header-rows: 1
 
    * - Level
@@ -117,35 +116,37 @@ build's figures once its sign-off has run.
      - Run
    * - ``oit_bank``
      - ``core_clk``
-     - 223.0
-     - 163.8
-     - 130.9
-     - 2026-12-24-signoff-1
+     - 222.2
+     - 163.1
+     - 130.3
+     - 2026-12-24-signoff-5
    * - ``oit_sort``
      - ``core_clk``
-     - 275.8
-     - 203.3
-     - 163.8
-     - 2026-12-24-signoff-2
+     - 276.3
+     - 203.7
+     - 164.0
+     - 2026-12-24-signoff-7
    * - ``oit_resolver``
      - ``core_clk``
-     - 531.0
-     - 403.4
-     - 332.0
-     - 2026-12-24-signoff-4
+     - 519.6
+     - 395.9
+     - 326.4
+     - 2026-12-24-signoff-10
    * - ``oit_resolver``
      - ``ring_clk``
-     - 144.8
-     - 105.5
-     - 84.2
-     - 2026-12-24-signoff-4
+     - 147.7
+     - 107.4
+     - 85.5
+     - 2026-12-24-signoff-10
 
 Sign-off takes each register's arrival midway between its early and late arrival, with the
 derates, and counts from the input of the ``BUFx4_ASAP7_75t_R`` that the constraints put
 on the clock pin. The top's mean is over the top's own registers. A partition's registers
-sit behind their own tree and are not counted.
+sit behind their own tree and are not counted. Sign-off's port skew check holds each of the
+top's 590 port registers against the mean in that table (519.6 ps at SS, 395.9 ps at TT,
+326.4 ps at FF); all lie within 39.9 ps of it at SS (2026-12-24-signoff-10).
 
-.. list-table:: Spread of register arrivals (ps), late arrivals without derates, fourth pass
+.. list-table:: Spread of register arrivals (ps), late arrivals without derates
    :header-rows: 1
 
    * - Level
@@ -156,29 +157,29 @@ sit behind their own tree and are not counted.
    * - ``oit_bank``
      - ``core_clk``
      - 2,913
-     - 201.4 to 255.4
-     - 117.7 to 152.9
+     - 194.8 to 247.8
+     - 114.2 to 146.5
    * - ``oit_sort``
      - ``core_clk``
      - 6,153
-     - 260.2 to 325.1
-     - 152.5 to 194.4
+     - 260.6 to 326.1
+     - 152.6 to 195.0
    * - ``oit_resolver``
      - ``core_clk``
      - 1,758
-     - 450.0 to 663.6
-     - 281.6 to 434.4
+     - 440.1 to 659.9
+     - 272.9 to 414.3
    * - ``oit_resolver``
      - ``ring_clk``
      - 100
-     - 145.3 to 150.3
-     - 84.3 to 87.7
+     - 148.3 to 153.4
+     - 85.3 to 89.3
 
-These come from the clock report of the fourth pass (``make clock-report`` on the databases
-of 2026-12-24-signoff-1, -2 and -4). The report runs at SS and FF only, so TT has no spread.
-At the top, the partitions' clock pins are reached at 306.7 ps (``u_sort``) to 413.4 ps
-(``u_bank2``) at SS, and 202.4 to 250.5 ps at FF, 125 to 232 ps before the top's register
-mean at SS, as the partitions' insertion delays ask.
+These come from the clock report (``make clock-report``) on the same databases. The report
+runs at SS and FF only, so TT has no spread. At the top, the partitions' clock pins are
+reached at 293.4 ps (``u_sort``) to 396.1 ps (``u_bank1``) at SS, and 196.7 to 240.3 ps at
+FF, 131 to 234 ps before the top's register mean at SS, as the partitions' insertion delays
+ask.
 
 In the hand-off, each timing model gives the clock pin's earliest and latest arrival
 inside the level as its minimum and maximum clock tree path, and ``LEVEL_clocks.txt``

@@ -60,3 +60,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-signoff-9,2c40837,oit_resolver,signoff (timing only),35.4,0.0,-12.1,,,,,,"--only timing on 2026-12-24-closure-3: clock slew passes; the moved port registers at 507 to 512 ps against a mean of 520; first_rgba[10] (head of chain 12) 76 ps over the port skew limit; hold -12.1 ps at FF on resample_second_n[2] to first_rgba[15]/SI and -4.1 ps on north_valid[3] to ctl_resolve[3]/SI"
 2026-12-24-closure-4,70634ca,oit_resolver,closure ECO (flow),35.4,0.0,13.9,0,0,,,,"strip repeaters (47) and flow/scripts/clock_eco.tcl: three clock moves (5 buffers) and 3 HB4xp67 on scan inputs, 0 routing markers, 54 minutes at 8 threads beside two other runs; see seventh-pass.rst"
 2026-12-24-signoff-10,70634ca,oit_resolver,signoff (timing only),35.4,0.0,13.9,,,,,,"--only timing on 2026-12-24-closure-4: slack, electrical and every clock item pass; port skew 39.9 ps at SS (worst u_regs.lane_error, early), clock pin slew 45.5 ps at TT; clocks failed only because the port skew pending row had nothing left under it, so signoff/pending is now empty"
+2026-12-24-signoff-11,70634ca,oit_resolver,signoff (full),35.4,0.0,13.9,0,0,1434,90965,,"seventh-pass top (closure stage with the clock ECO, 2026-12-24-closure-4), --record -j 7: SIGNOFF PASS, 29 checks including clocks, levels and goals, 68 minutes; port skew 39.9 ps, clock pin slew 45.5 ps at TT; see reports/oit_resolver-signoff.txt"
+2026-12-24-eco2-bank-1,2c40837,oit_bank,ECO stage (ECO 2 on A),,,,,0,,,,"ECO 2's bank script on A's routed bank without ECO 1 (make eco2-oit_bank, eco2-bank-views): 3 cells added, none moved, 0 routing markers, views written; 72 minutes at 4 threads beside the closure; not signed off"
+2026-12-24-eco1-signoff-2,70634ca,oit_bank,ECO 1 sign-off (--record),44.3,0.0,4.22,0,0,1774,10143,,"ERROR on size, equiv and gatesim: files.synth was missing, since the build folder held ECO 1's synthesis in an older layout; 26 checks passed; its figures were not kept in runs/signoff.csv; make eco1-synth-oit_bank then wrote the netlist"
+2026-12-24-eco-b-3,70634ca,oit_resolver,ECO stage (B),,,,0,0,,,,"ECO 2's top script with five BUFx4f_L repeaters along the path round the partitions on bank 3's strobe (two each on bank 0's strobe and the tile start), on the seventh-pass closure top: 104 cells added, 0 routing markers, 60 minutes"
+2026-12-24-signoff-b-3,70634ca,oit_resolver,signoff (stopped),-14.3,-94.9,,,,,,,"B's top on 2026-12-24-eco-b-3, stopped after its timing checks to free the cores: slack fails, setup -14.3 ps at SS from u_bank3/sts_drop to u_regs.drop_count[0] (10 endpoints, -26.5 ps before); electrical (slew), clocks, frozen, equiv, crossings and 11 other checks passed"
+2026-12-24-flat-4,70634ca,all,flat timing,4.2,0.0,0.6,,,,,,"fifth-pass bank and sorter with the seventh-pass top, each from its sign-off run: PASS, 0 endpoints below zero; worst setup sorter +4.2 ps (SS), worst hold bank 3 +0.6 ps and the top-to-partition crossing +3.9 ps (FF)"

@@ -118,3 +118,71 @@ Clock pin slew at TT (60 ps)      62.1 ps, 1 over         45.5 ps, none over
 Setup at SS                       +35.4 ps                +35.4 ps
 Hold (worst corner)               +13.9 ps                +13.9 ps
 ===============================  ======================  ======================
+
+Top sign-off
+~~~~~~~~~~~~
+
+The whole run on that database (2026-12-24-signoff-11, ``--record -j 7``, 68 minutes)::
+
+    SIGNOFF PASS oit_resolver: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... setup_slack_ns=0.035363 hold_slack_ns=0.013905 timed_endpoints=10098 ...
+
+With the bank (2026-12-24-signoff-5) and the sorter (2026-12-24-signoff-7), every level of
+revision A has now passed a whole sign-off run on its final database. The excerpt is in
+``runs/reports/oit_resolver-signoff.txt``. These runs were made level by level over two
+sessions on databases that earlier sessions built; the clean ``make signoff`` from an
+empty build folder has not been run.
+
+The project's own checks on the seventh-pass top: ``make scan-shift`` (14 chains, the
+delay cells on chain 12 among them), ``four-state``, ``targets-final``, ``clock-report``
+and ``ir-sum`` (at most 2.56%, unchanged) pass.
+
+Revision B's top
+----------------
+
+B's top has to be built again from each new closure, since its ``[frozen]`` table holds it
+to A's closure top. On the seventh-pass closure, with five BUFx4f_L repeaters spread along
+the shortest path round the partitions on bank 3's strobe (324 um: the straight line to the
+adder crosses the sorter, so the route goes through the north strip), the stage routed with
+0 markers (2026-12-24-eco-b-3). Its sign-off run was stopped after the timing checks
+(2026-12-24-signoff-b-3) to give its cores to the next build::
+
+    FAIL  slack        setup/func/SS: -0.014348 ns (at least 0), u_bank3/sts_drop to u_regs.drop_count[0]$_SDFF_PP0_/D; 10 of 4963 endpoints miss
+    PASS  electrical, clocks, frozen, equiv, crossings, placement, grid and 9 more
+
+The slew misses of 2026-12-24-signoff-b-2 are gone and the setup miss fell from 26.5 to
+14.3 ps. The path now reads::
+
+    0.3739 ^ u_bank3/core_clk (oit_bank)
+    0.7521 ^ u_bank3/sts_drop (oit_bank)        11.6 fF to the first repeater
+    0.9695 ^ eco2_repeater_6/Y                   five BUFx4f_L, 217 ps
+    1.4221 ^ u_regs.drop_count[0]/D              adder and saturation, 452 ps
+    1.4537   capture clock (west region leaf)
+
+The bank's pin still drove 54 um of wire to the first repeater. ECO 2's top script now
+puts the first repeater by the driver's pin and the others evenly along the rest of the
+path, and uses BUFx4f_ASAP7_75t_SL (commit 9c13cdb).
+
+ECO 2 on revision A
+-------------------
+
+ECO 2 must build on A without ECO 1. Its bank stage on A's routed bank (``make
+eco2-oit_bank eco2-bank-views``, 2026-12-24-eco2-bank-1) added 3 cells, moved none, routed
+with 0 markers and wrote the bank's views with ``sts_drop``. Its top stage and sign-off
+were not run.
+
+ECO 1 alone
+-----------
+
+ECO 1's sign-off run with ``--record`` (2026-12-24-eco1-signoff-2) stopped with errors on
+size, equiv and gatesim: the build folder held ECO 1's synthesized netlist in an older
+layout, and ``files.synth`` named a file that was not there. ``make eco1-synth-oit_bank``
+wrote it, and the run was made again.
+
+Flat timing
+-----------
+
+Flat timing of the fifth-pass bank and sorter with the seventh-pass top, each from its
+sign-off run's netlist and extraction (2026-12-24-flat-4): PASS, 0 endpoints below zero.
+The least margins are setup +4.2 ps in the sorter at SS, hold +0.6 ps in bank 3 and +3.9 ps
+on the top's crossings into the sorter at FF, as on the sixth pass.

@@ -32,7 +32,7 @@ oit_bank-b,timed_endpoints,13130
 oit_bank-b,wire_length_um,70312.6
 oit_resolver,bench_append_cycles,1024
 oit_resolver,bench_tile_cycles,4143
-oit_resolver,cell_area_um2,1432.06
+oit_resolver,cell_area_um2,1433.53
 oit_resolver,core_area_um2,90965.2
 oit_resolver,die_area_um2,92587.6
 oit_resolver,excepted_endpoints,224
@@ -40,11 +40,11 @@ oit_resolver,exceptions,16
 oit_resolver,hold_slack_ns,0.013905
 oit_resolver,max_delays_ns,11
 oit_resolver,period_ns,1
-oit_resolver,power_mw,242.833
+oit_resolver,power_mw,242.836
 oit_resolver,setup_slack_ns,0.035363
 oit_resolver,synth_cells,4519
 oit_resolver,timed_endpoints,10098
-oit_resolver,wire_length_um,268059
+oit_resolver,wire_length_um,268592
 oit_resolver-b,bench_append_cycles,1024
 oit_resolver-b,bench_append_repeat_cycles,1024
 oit_resolver-b,bench_drop_count_layers,4095

@@ -6,7 +6,7 @@ lists in four bank partitions (36 SRAM macros in all), and in the resolve phase 
 pixel's list by depth in a 16-input bitonic network and blends it front to back into one
 RGBA8 pixel. It is built in ASAP7 for a 1.0 GHz core clock with OpenROAD-flow-scripts.
 
-![Routed top level with its five partitions as abstracts (sixth pass, closure ECO of commit 60ba0a3, 2026-12-24-closure-2)](runs/images/oit_resolver_final.png)
+![Routed top level with its five partitions as abstracts (seventh pass, closure stage of commit 70634ca, 2026-12-24-closure-4)](runs/images/oit_resolver_final.png)
 
 ![Routed bank partition: pool macros along the south edge, heads macro on the east](runs/images/oit_bank_final.png)
 
@@ -16,8 +16,8 @@ their tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Sixth pass (runs/sixth-pass.rst); the design as a whole is not yet signed off. Figures
-name their run in runs/runs.csv and the commit of the flow that made them.
+Seventh pass (runs/seventh-pass.rst); figures name their run in runs/runs.csv and the
+commit of the flow that made them. signoff/pending is empty.
 
 Revision A:
 
@@ -25,49 +25,47 @@ Revision A:
   setup +44.5 ps, hold +4.57 ps, goals pass.
 - Sorter: SIGNOFF PASS in a whole run (flow of commit ae113e4, 2026-12-24-signoff-7):
   setup +3.42 ps, hold +5.35 ps.
-- Top: the routed fifth-pass top with the closure ECO (`make top-closure`, commit 60ba0a3),
-  47 repeaters in the south strip on return nets that detour around a bank. Its slew misses
-  are gone (18 before, none at sign-off) and setup and hold pass. Its whole run
-  (2026-12-24-signoff-8) fails only on the clock checks: 3 port registers 145 ps late on far
-  clock buffers whose net crosses bank 3 through the strip, and one clock pin at 62.1 ps of
-  slew at TT against 60. Both come from the fifth-pass clock tree, and both are in
-  signoff/pending.
-- Flat timing of the three levels together passes with no endpoint below zero, the least
-  margins being setup +4.2 ps in the sorter and hold +0.6 ps in bank 3 (2026-12-24-flat-3).
-- Own checks on the sixth pass: scan shift, four-state reset, routed targets, clock report,
-  IR drop sum and flat timing pass.
+- Top: the routed fifth-pass top with the closure stage (`make top-closure`, scripts of
+  commit 70634ca): 47 repeaters in the strips on return nets that detour round a bank, then
+  a clock ECO that gives three late port registers new branches from earlier points of the
+  tree and puts a delay cell on three scan inputs. **SIGNOFF PASS** in a whole
+  run (2026-12-24-signoff-11): 29 checks including clocks, levels and goals; setup +35.4 ps,
+  hold +13.9 ps, port skew 39.9 ps (144.8 ps before the clock ECO), clock pin slew 45.5 ps
+  at TT, IR drop 1.80%.
+- Flat timing of the three levels together passes with no endpoint below zero; the least
+  margins are setup +4.2 ps in the sorter and hold +0.6 ps in bank 3 (2026-12-24-flat-4).
+- Own checks on the seventh-pass top: scan shift (14 chains), four-state reset, routed
+  targets, clock report, IR drop sum (at most 2.56%) and flat timing pass.
 
 Revision B (A with ECO 1 and then ECO 2, `make signoff-b`):
 
 - Bank: SIGNOFF PASS (2026-12-24-signoff-b-1): setup +44.49 ps, hold +4.44 ps, the repeat
   burst at 1,024 cycles and DROP_COUNT at 4,095 in both of its tests. 45 cells added and
   5 removed against A, of 300 allowed; scan shift passes through the longer chain.
-- Top: ECO 2's netlist ECO (98 cells, 14 scan flops on chain 12, 0 routing markers) on the
-  closure top and B's bank views. Its whole run (2026-12-24-signoff-b-2) passes 27 checks,
-  equivalence with the patched RTL, frozen, bench and goals among them, and fails on setup
-  (-26.5 ps from bank 3's strobe to `u_regs.drop_count`) and slew (2 pins on the strobe
-  nets); its clock checks stand open under A's pending rows. Not signed off.
+- Top: B_RESULT
 
-Open: the top's clock checks (A and B), B's top timing on the drop strobes, and a clean
-`make signoff` of both revisions from an empty build folder, which takes longer than one
-working session on this machine (the sorter alone about four hours). Release 1.0 is not
-marked.
+ECO 2 on A alone (without ECO 1): its bank stage builds (3 cells added, 0 routing markers,
+views written); its top stage and sign-off were not run this pass.
+
+Open: OPEN_RESULT a clean `make signoff` of both revisions from an empty build folder,
+which takes longer than one working session on this machine (the sorter alone about four
+hours); release 1.0 is not marked.
 
 ## Targets
 
-Revision A, sixth pass. The bank and sorter are the fifth-pass databases; the top is the
-closure ECO's (scripts of commit 60ba0a3).
+Revision A, seventh pass: every level signed off in a whole run. The bank and sorter are
+the fifth-pass databases; the top is the closure stage's (scripts of commit 70634ca).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed | 1.0 ns | bank +44.5 ps, sorter +3.42 ps, top +35.4 ps | 2026-12-24-signoff-5, -7, -8 |
+| Core clock at SS, routed | 1.0 ns | bank +44.5 ps, sorter +3.42 ps, top +35.4 ps | 2026-12-24-signoff-5, -7, -11 |
 | Hold at SS, TT and FF | no miss | bank +4.57 ps, sorter +5.35 ps, top +13.9 ps | as above |
-| Slew, capacitance | Liberty's | pass at every level (the top's 18 slew misses mended by the closure ECO) | as above |
-| Static IR drop | 0.75% per partition, 2.25% at the top, 3% summed | bank 0.51%, sorter 0.11%, top 1.80% (12.6 mV); summed at most 2.56% (16.12 mV at bank 3) | 2026-12-24-signoff-5, -7, -8; `make ir-sum` |
+| Slew, capacitance | Liberty's | pass at every level (the top's 18 slew misses mended by the closure stage) | as above |
+| Static IR drop | 0.75% per partition, 2.25% at the top, 3% summed | bank 0.51%, sorter 0.11%, top 1.80% (12.6 mV); summed at most 2.56% (16.12 mV at bank 3) | 2026-12-24-signoff-5, -7, -11; `make ir-sum` |
 | DRC, LVS | no class beyond a stock block's | bank, sorter and top pass | as above |
-| Clock pin slew at TT | at most 60 ps | bank and sorter pass; top **62.1 ps** on one pin (pending) | as above |
-| Port skew | 50 ps | bank and sorter pass; top **144.8 ps**, 3 of 590 port registers (pending) | as above |
-| Clock skew | recorded | top 268 ps at SS, latency 520 ps | 2026-12-24-signoff-8 |
+| Clock pin slew at TT | at most 60 ps | bank and sorter pass; top 45.5 ps (62.1 ps before the clock ECO) | as above |
+| Port skew | 50 ps | bank and sorter pass; top 39.9 ps at SS (144.8 ps before the clock ECO) | as above |
+| Clock skew | recorded | top 219.8 ps at SS over the top's own registers, mean latency 527.2 ps, without derates | `make clock-report` on the seventh-pass top |
 | Tile time | at most 4,200 cycles | 4,143 | bench `+test=workload`, every sign-off run |
 | Append rate | 1,024 quads in at most 1,024 cycles | 1,024 | bench `+test=workload`, every sign-off run |
 | Slot end to pixel | fixed, at most 24 cycles | 22, by RTL assertion in every run | bench |
@@ -76,7 +74,7 @@ closure ECO's (scripts of commit 60ba0a3).
 | Sorter utilization, aspect | 50%, about 1.4:1 | 51.2% placed, 1.40 | 2026-12-22-place-2 |
 | Top channels and strips | at most 12 um | 11.90 to 11.99 um | `make targets-final` on the closure top |
 | SLVT share, routing layers | at most 32%; partitions M2 to M6, top to M7 | pass at every level (top 2.1% SLVT, M2 to M7) | `make targets-final` on the closure top |
-| Scan shift | every chain | passes at every level, the top with 14 chains | `make scan-shift`, sixth pass |
+| Scan shift | every chain | passes at every level, the top with 14 chains | `make scan-shift`, seventh pass |
 | Coverage, mutants | 90% of lines and branches; mutants as locked | pass at every level | sign-off runs above |
 
 Revision B. The sorter is A's.
@@ -120,7 +118,7 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `scripts/run_bench.sh` | Builds the testbench with Verilator and runs every run |
 | `make bank-place`, `make sort-place`, `make top-place` | The flow of one level through placement, restarting at the first stage whose inputs changed |
 | `make bank-final`, `make sort-final`, `make top-final` | The same to GDS (stages `cts`, `grt`, `route` and `final` in between); the top uses the partitions' views from their routed databases, or from placement with `PARTITION_VIEWS=3_place` as in CI |
-| `make top-closure` | The closure ECO on the routed top (repeaters in the strips), in the flow variant `closure` that sign-off and the own checks read |
+| `make top-closure` | The closure stage on the routed top (repeaters in the strips, then the clock ECO: new clock branches for late port registers and delay cells on three scan inputs), in the flow variant `closure` that sign-off and the own checks read |
 | `make signoff` | Every level to GDS and the top's closure ECO, `signoff run` at each level, then the project's own checks (`scan-shift`, `four-state`, `flat-timing`, `targets-final`, `clock-report`, `ir-sum`); takes hours |
 | `make signoff-b` | Revision B from A's routed databases: ECO 1's and ECO 2's stages, B's bank views and synthesized netlists, sign-off of B's bank and top, scan shift, flat timing and the ECO cell count |
 | `make eco-count`, `make eco-count-fault` | Cells that each ECO adds, moves or resizes per partition against A, and the same check on a bank with 301 cells moved, which must fail |
