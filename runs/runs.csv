@@ -66,3 +66,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-eco-b-3,70634ca,oit_resolver,ECO stage (B),,,,0,0,,,,"ECO 2's top script with five BUFx4f_L repeaters along the path round the partitions on bank 3's strobe (two each on bank 0's strobe and the tile start), on the seventh-pass closure top: 104 cells added, 0 routing markers, 60 minutes"
 2026-12-24-signoff-b-3,70634ca,oit_resolver,signoff (stopped),-14.3,-94.9,,,,,,,"B's top on 2026-12-24-eco-b-3, stopped after its timing checks to free the cores: slack fails, setup -14.3 ps at SS from u_bank3/sts_drop to u_regs.drop_count[0] (10 endpoints, -26.5 ps before); electrical (slew), clocks, frozen, equiv, crossings and 11 other checks passed"
 2026-12-24-flat-4,70634ca,all,flat timing,4.2,0.0,0.6,,,,,,"fifth-pass bank and sorter with the seventh-pass top, each from its sign-off run: PASS, 0 endpoints below zero; worst setup sorter +4.2 ps (SS), worst hold bank 3 +0.6 ps and the top-to-partition crossing +3.9 ps (FF)"
+2026-12-24-eco1-signoff-3,1e2505b,oit_bank,ECO 1 sign-off (--record),44.3,0.0,4.22,0,0,1774,10143,,"A's bank with ECO 1 alone, after make eco1-synth-oit_bank: SIGNOFF PASS, 29 checks, figures written to runs/signoff.csv as oit_bank-eco1; repeat burst 1,024 cycles; 34 minutes at -j 4"

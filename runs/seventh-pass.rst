@@ -177,7 +177,10 @@ ECO 1 alone
 ECO 1's sign-off run with ``--record`` (2026-12-24-eco1-signoff-2) stopped with errors on
 size, equiv and gatesim: the build folder held ECO 1's synthesized netlist in an older
 layout, and ``files.synth`` named a file that was not there. ``make eco1-synth-oit_bank``
-wrote it, and the run was made again.
+wrote it, and the run made again passed (2026-12-24-eco1-signoff-3)::
+
+    SIGNOFF PASS oit_bank-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: bench_append_repeat_cycles=1024 ... setup_slack_ns=0.044282 hold_slack_ns=0.004218 ...
 
 Flat timing
 -----------

@@ -30,6 +30,21 @@ oit_bank-b,setup_slack_ns,0.04449
 oit_bank-b,synth_cells,6923
 oit_bank-b,timed_endpoints,13130
 oit_bank-b,wire_length_um,70312.6
+oit_bank-eco1,bench_append_cycles,1024
+oit_bank-eco1,bench_append_repeat_cycles,1024
+oit_bank-eco1,bench_tile_cycles,4144
+oit_bank-eco1,cell_area_um2,1774.24
+oit_bank-eco1,core_area_um2,10142.5
+oit_bank-eco1,die_area_um2,10582.2
+oit_bank-eco1,excepted_endpoints,0
+oit_bank-eco1,exceptions,4
+oit_bank-eco1,hold_slack_ns,0.004218
+oit_bank-eco1,period_ns,1
+oit_bank-eco1,power_mw,58.0466
+oit_bank-eco1,setup_slack_ns,0.044282
+oit_bank-eco1,synth_cells,6922
+oit_bank-eco1,timed_endpoints,13124
+oit_bank-eco1,wire_length_um,70304.9
 oit_resolver,bench_append_cycles,1024
 oit_resolver,bench_tile_cycles,4143
 oit_resolver,cell_area_um2,1433.53
