@@ -189,3 +189,24 @@ Flat timing of the fifth-pass bank and sorter with the seventh-pass top, each fr
 sign-off run's netlist and extraction (2026-12-24-flat-4): PASS, 0 endpoints below zero.
 The least margins are setup +4.2 ps in the sorter at SS, hold +0.6 ps in bank 3 and +3.9 ps
 on the top's crossings into the sorter at FF, as on the sixth pass.
+
+With that script (2026-12-24-eco-b-4, commit 9c13cdb, 0 routing markers), the timing-only
+run on B's top (2026-12-24-signoff-b-4) passed every timing check::
+
+    PASS  slack        39 of 39 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: setup_slack_ns=0.016648 hold_slack_ns=0.013899 timed_endpoints=10154
+
+======================================  ==============  ==============  ==============
+Bank 3's strobe to ``drop_count`` (SS)  signoff-b-2     signoff-b-3     signoff-b-4
+======================================  ==============  ==============  ==============
+Repeaters                               1 BUFx4f_R      5 BUFx4f_L      5 BUFx4f_SL
+Load on the bank's pin                  18.4 fF         11.6 fF         1.9 fF
+Bank clock pin to ``sts_drop``          390 ps          378 ps          356 ps
+Pin to the last repeater's output       95 ps           217 ps          179 ps
+Setup slack                             -26.5 ps        -14.3 ps        +16.6 ps
+======================================  ==============  ==============  ==============
+
+In signoff-b-2 the single repeater's 40 fF net also made the adder's first cell take 207 ps,
+against 77 ps since.

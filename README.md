@@ -42,12 +42,20 @@ Revision B (A with ECO 1 and then ECO 2, `make signoff-b`):
 - Bank: SIGNOFF PASS (2026-12-24-signoff-b-1): setup +44.49 ps, hold +4.44 ps, the repeat
   burst at 1,024 cycles and DROP_COUNT at 4,095 in both of its tests. 45 cells added and
   5 removed against A, of 300 allowed; scan shift passes through the longer chain.
-- Top: B_RESULT
+- Top: ECO 2's netlist ECO (104 cells: 14 scan flops on chain 12, 9 repeaters on the drop
+  strobes and the tile start, spread along their paths round the partitions; 0 routing
+  markers) on the seventh-pass closure top and B's bank views (2026-12-24-eco-b-4). Its
+  timing-only run passes every timing check (2026-12-24-signoff-b-4): setup +16.6 ps on
+  bank 3's strobe (-26.5 ps before the chains), hold +13.9 ps.
+  Its whole sign-off run on this database has not finished; B is not signed off.
+
+ECO 1 alone on A's bank: SIGNOFF PASS with its figures recorded (2026-12-24-eco1-signoff-3).
 
 ECO 2 on A alone (without ECO 1): its bank stage builds (3 cells added, 0 routing markers,
 views written); its top stage and sign-off were not run this pass.
 
-Open: OPEN_RESULT a clean `make signoff` of both revisions from an empty build folder,
+Open: the whole sign-off run of B's seventh-pass top; ECO 2's top stage on A without
+ECO 1; a clean `make signoff` of both revisions from an empty build folder,
 which takes longer than one working session on this machine (the sorter alone about four
 hours); release 1.0 is not marked.
 
@@ -84,7 +92,7 @@ Revision B. The sorter is A's.
 | Bank: every sign-off check and goal | as A, plus the repeat burst (1,024 cycles) and DROP_COUNT (4,095) | SIGNOFF PASS; setup +44.49 ps, hold +4.44 ps | 2026-12-24-signoff-b-1 |
 | Cells changed per partition | at most 300 | bank 45 added, 5 removed | `make eco-count` |
 | Head read path at SS | recorded | A +606.5 ps, B +551.0 ps (+539.9 ps on the forward) | runs/sixth-pass.rst |
-| Top | as A | not signed off: setup -26.5 ps on bank 3's drop strobe, 2 slew misses; 27 checks pass | 2026-12-24-signoff-b-2 |
+| Top | as A | timing checks pass: setup +16.6 ps, hold +13.9 ps, clocks and slew pass; whole run not finished | 2026-12-24-signoff-b-4 |
 
 Records of the runs are in [runs/](runs/runs.csv), and the sign-off figures that
 `signoff --record` writes are in [runs/signoff.csv](runs/signoff.csv).
