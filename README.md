@@ -46,7 +46,8 @@ Revision B (A with ECO 1 and then ECO 2, `make signoff-b`):
   strobes and the tile start, spread along their paths round the partitions; 0 routing
   markers) on the seventh-pass closure top and B's bank views (2026-12-24-eco-b-4). Its
   timing-only run passes every timing check (2026-12-24-signoff-b-4): setup +16.6 ps on
-  bank 3's strobe (-26.5 ps before the chains), hold +13.9 ps.
+  bank 3's strobe (-26.5 ps before the chains), hold +13.9 ps. Scan shift passes through its
+  chains, and it adds 104 cells of 300 (`make b-scan-shift`, `make eco-count`).
   Its whole sign-off run on this database has not finished; B is not signed off.
 
 ECO 1 alone on A's bank: SIGNOFF PASS with its figures recorded (2026-12-24-eco1-signoff-3).
@@ -90,7 +91,7 @@ Revision B. The sorter is A's.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bank: every sign-off check and goal | as A, plus the repeat burst (1,024 cycles) and DROP_COUNT (4,095) | SIGNOFF PASS; setup +44.49 ps, hold +4.44 ps | 2026-12-24-signoff-b-1 |
-| Cells changed per partition | at most 300 | bank 45 added, 5 removed | `make eco-count` |
+| Cells changed per partition | at most 300 | bank 45 added, 5 removed; top 104 added | `make eco-count` |
 | Head read path at SS | recorded | A +606.5 ps, B +551.0 ps (+539.9 ps on the forward) | runs/sixth-pass.rst |
 | Top | as A | timing checks pass: setup +16.6 ps, hold +13.9 ps, clocks and slew pass; whole run not finished | 2026-12-24-signoff-b-4 |
 
