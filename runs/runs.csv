@@ -70,3 +70,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-eco-b-4,9c13cdb,oit_resolver,ECO stage (B),,,,0,0,,,,"ECO 2's top script with the first repeater by the driver's pin and SLVT repeaters (BUFx4f_ASAP7_75t_SL), on the seventh-pass closure top: 104 cells added (14 scan flops, 9 repeaters), none moved, 0 routing markers, 62 minutes"
 2026-12-24-signoff-b-4,9c13cdb,oit_resolver,signoff (timing only),16.6,0.0,13.9,,,,,,"--only timing on 2026-12-24-eco-b-4: slack, electrical, clocks, corners, sdc pass; worst setup +16.6 ps at SS from u_bank3/sts_drop to u_regs.drop_count[7] (-14.3 ps before): the bank's pin now drives 1.9 fF (356 ps from its clock pin, 378 before) and the chain takes 179 ps (217 before)"
 2026-12-24-b-checks-1,5718635,all,own checks (B),,,,,,,,,"on 2026-12-24-eco-b-4: make b-scan-shift PASS (top 14 chains, chain 12 at 1,768 flops, and B's bank chains); make eco-count PASS: B bank 45 added and 5 removed, B top 104 added, ECO 2 on A's bank 3 added, each of 300"
+2026-12-24-signoff-b-5,9c13cdb,oit_resolver,signoff (full),16.6,0.0,13.9,0,0,1447,90965,,"revision B's top (2026-12-24-eco-b-4), --record -j 14: SIGNOFF PASS, 30 checks including frozen, equiv, clocks, levels and goals (DROP_COUNT 4,095 in both tests, repeat burst 1,024 cycles), 43 minutes; see reports/oit_resolver-b-signoff.txt"

@@ -210,3 +210,12 @@ Setup slack                             -26.5 ps        -14.3 ps        +16.6 ps
 
 In signoff-b-2 the single repeater's 40 fF net also made the adder's first cell take 207 ps,
 against 77 ps since.
+
+The whole run on the same database (2026-12-24-signoff-b-5, ``--record -j 14``, 43 minutes)::
+
+    SIGNOFF PASS oit_resolver-b: 30 passed; not applicable: antenna, rebuilt, faults, record
+    figures: bench_drop_count_layers=4095 bench_drop_count_step=4095 ... setup_slack_ns=0.016648 ...
+
+With B's bank (2026-12-24-signoff-b-1) and A's sorter, every level of revision B has passed
+a whole sign-off run. As for A, the runs were made level by level on databases that this
+and earlier sessions built; the clean ``make signoff`` has not been run.

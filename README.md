@@ -48,14 +48,17 @@ Revision B (A with ECO 1 and then ECO 2, `make signoff-b`):
   timing-only run passes every timing check (2026-12-24-signoff-b-4): setup +16.6 ps on
   bank 3's strobe (-26.5 ps before the chains), hold +13.9 ps. Scan shift passes through its
   chains, and it adds 104 cells of 300 (`make b-scan-shift`, `make eco-count`).
-  Its whole sign-off run on this database has not finished; B is not signed off.
+  **SIGNOFF PASS** in a whole run (2026-12-24-signoff-b-5): 30 checks including frozen,
+  equiv, clocks and goals (DROP_COUNT 4,095 in both tests).
 
 ECO 1 alone on A's bank: SIGNOFF PASS with its figures recorded (2026-12-24-eco1-signoff-3).
 
 ECO 2 on A alone (without ECO 1): its bank stage builds (3 cells added, 0 routing markers,
 views written); its top stage and sign-off were not run this pass.
 
-Open: the whole sign-off run of B's seventh-pass top; ECO 2's top stage on A without
+Every level of both revisions has now passed a whole sign-off run, level by level.
+
+Open: ECO 2's top stage on A without
 ECO 1; a clean `make signoff` of both revisions from an empty build folder,
 which takes longer than one working session on this machine (the sorter alone about four
 hours); release 1.0 is not marked.
@@ -93,7 +96,7 @@ Revision B. The sorter is A's.
 | Bank: every sign-off check and goal | as A, plus the repeat burst (1,024 cycles) and DROP_COUNT (4,095) | SIGNOFF PASS; setup +44.49 ps, hold +4.44 ps | 2026-12-24-signoff-b-1 |
 | Cells changed per partition | at most 300 | bank 45 added, 5 removed; top 104 added | `make eco-count` |
 | Head read path at SS | recorded | A +606.5 ps, B +551.0 ps (+539.9 ps on the forward) | runs/sixth-pass.rst |
-| Top | as A | timing checks pass: setup +16.6 ps, hold +13.9 ps, clocks and slew pass; whole run not finished | 2026-12-24-signoff-b-4 |
+| Top | as A | timing checks pass: setup +16.6 ps, hold +13.9 ps, clocks and slew pass; SIGNOFF PASS | 2026-12-24-signoff-b-4, -b-5 |
 
 Records of the runs are in [runs/](runs/runs.csv), and the sign-off figures that
 `signoff --record` writes are in [runs/signoff.csv](runs/signoff.csv).
