@@ -105,25 +105,10 @@ sort-views-3_place: sort-place
 sort-views-6_final: sort-final
 	scripts/flow/write_views.sh oit_sort 6_final $(BUILD)/oit_sort/views/6_final
 
-# The project's own checks, beside the sign-off command
-OWN_CHECKS := scan-shift four-state flat-timing targets-final clock-report ir-sum
-
-# Sign-off: every level to GDS, the sign-off command at every level in both
-# modes, the project's own checks, and then revision B. It runs for hours, and every check
-# runs even when an earlier one fails; the misses are listed in signoff/pending.
-.PHONY: signoff
-signoff: bank-final sort-final
-	@status=0; \
-	signoff run signoff/oit_bank.toml > $(BUILD)/signoff-oit_bank.log 2>&1 || status=1; \
-	signoff run signoff/oit_sort.toml > $(BUILD)/signoff-oit_sort.log 2>&1 || status=1; \
-	$(MAKE) top-closure > $(BUILD)/top-final.log 2>&1 || status=1; \
-	signoff run signoff/oit_resolver.toml > $(BUILD)/signoff-oit_resolver.log 2>&1 || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check > $(BUILD)/$$check.log 2>&1 || { echo "FAIL $$check"; status=1; }; \
-	done; \
-	$(MAKE) signoff-b > $(BUILD)/signoff-b.log 2>&1 || { echo "FAIL revision B"; status=1; }; \
-	tail -n 1 $(BUILD)/signoff-*.log; \
-	exit $$status
+# Sign-off of both revisions (signoff.mk): every level to GDS, the sign-off command at every
+# level, the project's own checks, the ECO stages and revision B, side by side as their
+# inputs allow. It runs for hours; every step runs even when another fails.
+include signoff.mk
 
 # What CI runs after the bank's placement
 .PHONY: flow-ci

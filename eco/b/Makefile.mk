@@ -5,7 +5,7 @@ B := build/eco/b
 B_TREE := $(B)/tree
 B_SOURCES := rtl model tb tests sim flow/sdc signoff designs
 
-.PHONY: b-tree b-bank-views b-function b-scan-shift b-flat-timing signoff-b
+.PHONY: b-tree b-bank-views b-function b-scan-shift b-flat-timing
 
 # Both patches in order, each exactly, with no fuzz and no rejected hunk
 b-tree:
@@ -62,22 +62,6 @@ b-flat-timing:
 	$(MAKE) --no-print-directory flat-timing FLAT_OUT=build/flat-b TOP_RUN=build/signoff-b/oit_resolver \
 	  BANK_RUN=build/signoff-b/oit_bank SORT_RUN=build/signoff/oit_sort
 
-# Revision B from A's routed databases to sign-off: ECO 1's bank, ECO 2 on it and on A's top,
-# sign-off of B's bank and top, and the checks that the ECOs call for. Every step runs even
-# when an earlier one fails.
-B_CHECKS := b-scan-shift b-flat-timing eco-count eco-count-fault
-signoff-b:
-	@mkdir -p $(B)
-	@status=0; \
-	for step in eco1-oit_bank b-oit_bank b-bank-views b-synth-oit_bank b-synth-oit_resolver; do \
-	  $(MAKE) --no-print-directory $$step > $(B)/$$step.log 2>&1 || { echo "FAIL $$step"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory b-oit_resolver ECO_THREADS=8 > $(B)/b-oit_resolver.log 2>&1 || { echo "FAIL b-oit_resolver"; status=1; }; \
-	for level in oit_bank oit_resolver; do \
-	  signoff run signoff/b/$$level.toml --out build/signoff-b/$$level > $(B)/signoff-$$level.log 2>&1 || status=1; \
-	  tail -n 1 $(B)/signoff-$$level.log; \
-	done; \
-	for check in $(B_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(B)/$$check.log 2>&1 || { echo "FAIL $$check"; status=1; }; \
-	done; \
-	exit $$status
+# Revision B from A's routed databases to sign-off (ECO 1's bank, ECO 2 on it and on A's top,
+# sign-off of B's bank and top, and the checks that the ECOs call for) is 'make signoff-b',
+# a part of the sign-off graph in signoff.mk.
