@@ -28,11 +28,12 @@ endef
 # since signoff exits 0 on OPEN and PARTIAL too. $(1) configuration, $(2) folder, $(3) cores
 so_verdict = mkdir -p $(dir $(2)) && signoff run $(1) --out $(2) -j $(3) > $(2).log 2>&1; grep '^SIGNOFF ' $(2).log | tail -n 1 | tee /dev/stderr | grep -q '^SIGNOFF PASS'
 
-# Revision A: the three levels, then the project's own checks
+# Revision A: the three levels, then the project's own checks. The top's check 'levels' reads
+# the partitions' runs, so the top's run comes after theirs.
 A_BUILT := bank-final sort-final top-closure
 $(eval $(call so_step,oit_bank,bank-final,$(call so_verdict,signoff/oit_bank.toml,build/signoff/oit_bank,$(SO_CORES))))
 $(eval $(call so_step,oit_sort,sort-final,$(call so_verdict,signoff/oit_sort.toml,build/signoff/oit_sort,$(SO_CORES))))
-$(eval $(call so_step,oit_resolver,top-closure,$(call so_verdict,signoff/oit_resolver.toml,build/signoff/oit_resolver,$(SO_TOP_CORES))))
+$(eval $(call so_step,oit_resolver,top-closure so-oit_bank so-oit_sort,$(call so_verdict,signoff/oit_resolver.toml,build/signoff/oit_resolver,$(SO_TOP_CORES))))
 $(eval $(call so_step,scan-shift,$(A_BUILT),$$(MAKE) --no-print-directory scan-shift))
 $(eval $(call so_step,four-state,,$$(MAKE) --no-print-directory four-state))
 $(eval $(call so_step,flat-timing,so-oit_bank so-oit_sort so-oit_resolver,$$(MAKE) --no-print-directory flat-timing))
@@ -46,7 +47,7 @@ $(eval $(call so_step,eco2-oit_bank,bank-final,$$(MAKE) --no-print-directory eco
 $(eval $(call so_step,b-oit_bank,so-eco1-oit_bank,$$(MAKE) --no-print-directory b-oit_bank))
 $(eval $(call so_step,b-bank-views,so-b-oit_bank,$$(MAKE) --no-print-directory b-bank-views))
 # Both patches' tree once, then each level's netlist; the views are the step before
-$(eval $(call so_step,b-synth,so-b-bank-views,$$(MAKE) --no-print-directory -o b-bank-views b-synth-oit_bank b-synth-oit_resolver))
+$(eval $(call so_step,b-synth,so-b-bank-views sort-views-6_final,$$(MAKE) --no-print-directory -o b-bank-views b-synth-oit_bank b-synth-oit_resolver))
 $(eval $(call so_step,b-oit_resolver,top-closure so-b-bank-views,$$(MAKE) --no-print-directory b-oit_resolver ECO_THREADS=8))
 # ECO 1's and ECO 2's own sign-off of the bank, each on its own netlist
 $(eval $(call so_step,eco1-synth,,$$(MAKE) --no-print-directory eco1-synth-oit_bank))
@@ -55,7 +56,7 @@ $(eval $(call so_step,eco1-signoff,so-eco1-oit_bank so-eco1-synth,$(call so_verd
 $(eval $(call so_step,eco2-signoff,so-eco2-oit_bank so-eco2-synth,$(call so_verdict,signoff/eco2/oit_bank.toml,build/signoff-eco2/oit_bank,$(SO_CORES))))
 # B's two levels and its checks
 $(eval $(call so_step,b-signoff-oit_bank,so-b-oit_bank so-b-synth,$(call so_verdict,signoff/b/oit_bank.toml,build/signoff-b/oit_bank,$(SO_CORES))))
-$(eval $(call so_step,b-signoff-oit_resolver,so-b-oit_resolver so-b-synth,$(call so_verdict,signoff/b/oit_resolver.toml,build/signoff-b/oit_resolver,$(SO_TOP_CORES))))
+$(eval $(call so_step,b-signoff-oit_resolver,so-b-oit_resolver so-b-synth so-b-signoff-oit_bank so-oit_sort,$(call so_verdict,signoff/b/oit_resolver.toml,build/signoff-b/oit_resolver,$(SO_TOP_CORES))))
 $(eval $(call so_step,b-scan-shift,so-b-oit_bank so-b-oit_resolver,$$(MAKE) --no-print-directory b-scan-shift))
 $(eval $(call so_step,b-flat-timing,so-b-signoff-oit_bank so-b-signoff-oit_resolver so-oit_sort,$$(MAKE) --no-print-directory b-flat-timing))
 $(eval $(call so_step,eco-count,so-eco1-oit_bank so-eco2-oit_bank so-b-oit_bank so-b-oit_resolver,$$(MAKE) --no-print-directory eco-count))
