@@ -137,8 +137,11 @@ Second review
      - Eight layers over a full tile drop 4,096 fragments, and a plain 12-bit drop count
        reads 0.
      - medium
-     - The drop count of the later revision saturates at 4,095, also with four drops in
-       one cycle.
-     - Not built yet: the later revision's test steps from 4,094 with four drops and runs
-       the eight-layer tile
-     - not built
+     - Revision B (ECO 2) adds ``DROP_COUNT``, which saturates at 4,095, also with four
+       drops in one cycle; revision A has no drop count.
+     - In revision B: ``+test=eco2_drop_count`` (the step from 4,094 with four drops, the
+       eight-layer tile, a ring read in the first cycle after each reset) and the register
+       bench's ``+test=clear_drop``
+     - covered in revision B: bench and gatesim passed in B's sign-off runs of the bank
+       (2026-12-24-signoff-b-1) and the top (2026-12-24-signoff-b-5), both 4,095; not
+       applicable to revision A

@@ -24,6 +24,8 @@ becomes:
      - ``+test=eco2_drop_count`` (cases ``eco2_layers`` and ``eco2_step``, and reads in the
        first ring cycle after each reset); the ``DROP_COUNT`` check after every tile in every
        run; register bench ``oit_regs_tb`` ``+test=clear_drop``
-     - bench passed in revision B's function runs (``make eco2-function``, bank and top,
-       ``bench_drop_count_layers`` and ``bench_drop_count_step`` both 4,095); the register
-       bench passed as the top's extra bench; gatesim and the layout not run
+     - passed in revision B: bench and gatesim (``+test=eco2_drop_count`` on the synthesized
+       netlist) in B's sign-off runs of the bank (2026-12-24-signoff-b-1) and the top
+       (2026-12-24-signoff-b-5), ``bench_drop_count_layers`` and ``bench_drop_count_step``
+       both 4,095; the register bench passed as the top's extra bench; both runs SIGNOFF PASS
+       on B's routed layout
