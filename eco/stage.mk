@@ -4,11 +4,28 @@
 # $(5) its vars.sh, $(6) flow variant of the start, $(7) the flow's work folder, by
 # default build/eco/ECO/flow/LEVEL (only the variant's own folders in it are emptied),
 # $(8) more settings for the final report and GDS, such as the partitions' views and GDS
+# $(9), if given, names the stamps of the stage's starts (a flow stage's, or another ECO
+# stage's). The stage then writes a stamp of its own, the hash of those and of every source
+# under eco, flow, scripts, rtl and sim, and reruns only when that hash changes, or when its
+# GDS or a start's stamp is missing.
 eco_home = $(or $(7),build/eco/$(1)/flow/$(2))
 ECO_THREADS ?= 4
+ECO_STAMP_SOURCES = $(shell find eco flow scripts rtl sim -type f -not -name '*.pyc' | LC_ALL=C sort)
 define eco_stage
-.PHONY: $(1)-$(2)
+.PHONY: $(1)-$(2) $(1)-$(2)-run
 $(1)-$(2):
+	@stamp=build/eco/$(1)/$(2).stamp; missing=; \
+	for start in $(9); do [ -f $$$$start ] || missing="$$$$missing $$$$start"; done; \
+	new=$$$$(cat $(9) /dev/null $$(ECO_STAMP_SOURCES) | sha1sum | cut -c1-40); \
+	if [ -n "$(9)" ] && [ -z "$$$$missing" ] && [ -f $(call eco_home,$(1),$(2),,,,,$(7))/results/asap7/$(2)/$(1)/6_final.gds ] \
+	    && [ "$$$$(cat $$$$stamp 2>/dev/null)" = "$$$$new" ]; then \
+	  echo "$(1)-$(2): inputs unchanged"; \
+	else \
+	  rm -f $$$$stamp && $$(MAKE) --no-print-directory $(1)-$(2)-run && \
+	  if [ -n "$(9)" ] && [ -z "$$$$missing" ]; then mkdir -p build/eco/$(1) && echo $$$$new > $$$$stamp; fi; \
+	fi
+
+$(1)-$(2)-run:
 	@test -f $(4)/6_final.odb || { echo "$(1)-$(2): no routed start $(4)/6_final.odb"; exit 1; }
 	@rm -rf $(foreach kind,results logs reports objects,$(call eco_home,$(1),$(2),,,,,$(7))/$(kind)/asap7/$(2)/$(1)) && \
 	  mkdir -p build/eco/$(1)/$(2) $(call eco_home,$(1),$(2),,,,,$(7))/results/asap7/$(2)/$(1)

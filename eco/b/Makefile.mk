@@ -31,7 +31,7 @@ $(eval $(call eco_synth,b,oit_bank,$(B_TREE),b-tree))
 $(eval $(call eco_synth,b,oit_resolver,$(B_TREE),b-tree b-bank-views,PARTITION_VIEWS=b))
 
 # ECO 2's bank netlist ECO on ECO 1's routed bank
-$(eval $(call eco_stage,b,oit_bank,eco/eco2/bank.tcl,build/eco/eco1/flow/oit_bank/results/asap7/oit_bank/eco1,build/flow/oit_bank/objects/asap7/oit_bank/base/vars.sh,base))
+$(eval $(call eco_stage,b,oit_bank,eco/eco2/bank.tcl,build/eco/eco1/flow/oit_bank/results/asap7/oit_bank/eco1,build/flow/oit_bank/objects/asap7/oit_bank/base/vars.sh,base,,,build/eco/eco1/oit_bank.stamp))
 
 # B's bank views for the top, beside A's, with the sorter's views of A
 b-bank-views:
@@ -43,8 +43,8 @@ b-bank-views:
 # ECO 2's top netlist ECO on A's routed top, on B's bank views and GDS. The top script checks
 # the bank's new pin in B's LEF against the slot it derives.
 B_TOP_FLOW := ADDITIONAL_GDS="$(CURDIR)/build/eco/b/oit_bank/6_final.gds $(CURDIR)/build/flow/oit_sort/results/asap7/oit_sort/base/6_final.gds"
-$(eval $(call eco_stage,b,oit_resolver,eco/eco2/top.tcl,$(TOP_FINAL),build/flow/oit_resolver/objects/asap7/oit_resolver/6_final/vars.sh,b,,$(B_TOP_FLOW)))
-b-oit_resolver: export ECO2_BANK_LEF = $(CURDIR)/build/flow/oit_bank/views/b/oit_bank.lef
+$(eval $(call eco_stage,b,oit_resolver,eco/eco2/top.tcl,$(TOP_FINAL),build/flow/oit_resolver/objects/asap7/oit_resolver/6_final/vars.sh,b,,$(B_TOP_FLOW),build/flow/oit_resolver/stamps/6_final/closure build/eco/b/oit_bank.stamp))
+b-oit_resolver b-oit_resolver-run: export ECO2_BANK_LEF = $(CURDIR)/build/flow/oit_bank/views/b/oit_bank.lef
 
 # Scan shift through B's chains, which the ECOs lengthen; the top links B's bank
 b-scan-shift:

@@ -31,4 +31,4 @@ eco1-function: eco1-tree
 $(eval $(call eco_synth,eco1,oit_bank,$(ECO1_TREE),eco1-tree))
 
 # The netlist ECO on revision A's routed bank, routed, with its final report and GDS
-$(eval $(call eco_stage,eco1,oit_bank,eco/eco1/bank.tcl,build/flow/oit_bank/results/asap7/oit_bank/base,build/flow/oit_bank/objects/asap7/oit_bank/base/vars.sh,base))
+$(eval $(call eco_stage,eco1,oit_bank,eco/eco1/bank.tcl,build/flow/oit_bank/results/asap7/oit_bank/base,build/flow/oit_bank/objects/asap7/oit_bank/base/vars.sh,base,,,build/flow/oit_bank/stamps/final))

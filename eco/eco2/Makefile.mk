@@ -59,7 +59,7 @@ eco2-function: eco2-tree
 
 # The netlist ECO on revision A's routed bank, routed, with its final report and GDS. The top's
 # ECO needs the bank's views with the sts_drop pin, written from that result.
-$(eval $(call eco_stage,eco2,oit_bank,eco/eco2/bank.tcl,build/flow/oit_bank/results/asap7/oit_bank/base,build/flow/oit_bank/objects/asap7/oit_bank/base/vars.sh,base))
+$(eval $(call eco_stage,eco2,oit_bank,eco/eco2/bank.tcl,build/flow/oit_bank/results/asap7/oit_bank/base,build/flow/oit_bank/objects/asap7/oit_bank/base/vars.sh,base,,,build/flow/oit_bank/stamps/final))
 
 $(eval $(call eco_synth,eco2,oit_bank,$(ECO2_TREE),eco2-tree))
 $(eval $(call eco_synth,eco2,oit_resolver,$(ECO2_TREE),eco2-tree,PARTITION_VIEWS=eco2))
@@ -73,5 +73,5 @@ eco2-bank-views:
 
 # The top's netlist ECO on A's routed top, without ECO 1, on ECO 2's bank views and GDS
 ECO2_TOP_FLOW := ADDITIONAL_GDS="$(CURDIR)/build/eco/eco2/oit_bank/6_final.gds $(CURDIR)/build/flow/oit_sort/results/asap7/oit_sort/base/6_final.gds"
-$(eval $(call eco_stage,eco2,oit_resolver,eco/eco2/top.tcl,$(TOP_FINAL),build/flow/oit_resolver/objects/asap7/oit_resolver/6_final/vars.sh,eco2,,$(ECO2_TOP_FLOW)))
-eco2-oit_resolver: export ECO2_BANK_LEF = $(CURDIR)/build/flow/oit_bank/views/eco2/oit_bank.lef
+$(eval $(call eco_stage,eco2,oit_resolver,eco/eco2/top.tcl,$(TOP_FINAL),build/flow/oit_resolver/objects/asap7/oit_resolver/6_final/vars.sh,eco2,,$(ECO2_TOP_FLOW),build/flow/oit_resolver/stamps/6_final/closure build/eco/eco2/oit_bank.stamp))
+eco2-oit_resolver eco2-oit_resolver-run: export ECO2_BANK_LEF = $(CURDIR)/build/flow/oit_bank/views/eco2/oit_bank.lef
