@@ -62,10 +62,14 @@ $(eval $(call so_step,b-flat-timing,so-b-signoff-oit_bank so-b-signoff-oit_resol
 $(eval $(call so_step,eco-count,so-eco1-oit_bank so-eco2-oit_bank so-b-oit_bank so-b-oit_resolver,$$(MAKE) --no-print-directory eco-count))
 $(eval $(call so_step,eco-count-fault,bank-final,$$(MAKE) --no-print-directory eco-count-fault))
 
+# Hand-off views of each revision (handoff.mk), from the routed databases and their sign-off runs
+$(eval $(call so_step,handoff-a,so-oit_bank so-oit_sort so-oit_resolver,$$(MAKE) --no-print-directory handoff-a))
+$(eval $(call so_step,handoff-b,so-b-signoff-oit_bank so-b-signoff-oit_resolver so-oit_sort,$$(MAKE) --no-print-directory handoff-b))
+
 # The critical chain (the top's flow, its sign-off and B's top) first, so that make starts it first
-SO_A := oit_resolver oit_bank oit_sort scan-shift four-state flat-timing targets-final clock-report ir-sum
+SO_A := oit_resolver oit_bank oit_sort scan-shift four-state flat-timing targets-final clock-report ir-sum handoff-a
 SO_B := b-signoff-oit_resolver eco1-oit_bank eco2-oit_bank b-oit_bank b-bank-views b-synth b-oit_resolver \
-  b-signoff-oit_bank b-scan-shift b-flat-timing eco-count eco-count-fault
+  b-signoff-oit_bank b-scan-shift b-flat-timing eco-count eco-count-fault handoff-b
 SO_ECO := eco1-synth eco2-synth eco1-signoff eco2-signoff
 
 .PHONY: signoff signoff-a signoff-b so-summary

@@ -16,7 +16,7 @@ define eco_stage
 $(1)-$(2):
 	@stamp=build/eco/$(1)/$(2).stamp; missing=; \
 	for start in $(9); do [ -f $$$$start ] || missing="$$$$missing $$$$start"; done; \
-	new=$$$$(cat $(9) /dev/null $$(ECO_STAMP_SOURCES) | sha1sum | cut -c1-40); \
+	new=$$$$(cat $(9) /dev/null 2>/dev/null $$(ECO_STAMP_SOURCES) | sha1sum | cut -c1-40); \
 	if [ -n "$(9)" ] && [ -z "$$$$missing" ] && [ -f $(call eco_home,$(1),$(2),,,,,$(7))/results/asap7/$(2)/$(1)/6_final.gds ] \
 	    && [ "$$$$(cat $$$$stamp 2>/dev/null)" = "$$$$new" ]; then \
 	  echo "$(1)-$(2): inputs unchanged"; \
