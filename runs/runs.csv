@@ -71,3 +71,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-signoff-b-4,9c13cdb,oit_resolver,signoff (timing only),16.6,0.0,13.9,,,,,,"--only timing on 2026-12-24-eco-b-4: slack, electrical, clocks, corners, sdc pass; worst setup +16.6 ps at SS from u_bank3/sts_drop to u_regs.drop_count[7] (-14.3 ps before): the bank's pin now drives 1.9 fF (356 ps from its clock pin, 378 before) and the chain takes 179 ps (217 before)"
 2026-12-24-b-checks-1,5718635,all,own checks (B),,,,,,,,,"on 2026-12-24-eco-b-4: make b-scan-shift PASS (top 14 chains, chain 12 at 1,768 flops, and B's bank chains); make eco-count PASS: B bank 45 added and 5 removed, B top 104 added, ECO 2 on A's bank 3 added, each of 300"
 2026-12-24-signoff-b-5,9c13cdb,oit_resolver,signoff (full),16.6,0.0,13.9,0,0,1447,90965,,"revision B's top (2026-12-24-eco-b-4), --record -j 14: SIGNOFF PASS, 30 checks including frozen, equiv, clocks, levels and goals (DROP_COUNT 4,095 in both tests, repeat burst 1,024 cycles), 43 minutes; see reports/oit_resolver-b-signoff.txt"
+2026-12-25-eco2-top-1,966f790,oit_resolver,ECO stage (ECO 2 on A),,,,0,0,,,,"make eco2-oit_resolver ECO_THREADS=8 on A's closure top with ECO 2's bank views of A (no ECO 1): 104 cells added (14 flops, 9 repeaters, 1 tap buffer), none moved, 138 nets routed, 0 routing markers, 66 minutes at nice 10 beside the clean run; see eighth-pass.rst"
+2026-12-25-eco2-timing-1,966f790,oit_resolver,signoff (timing only),16.4,0.0,13.9,,,,,,"--only timing -j 4 on 2026-12-25-eco2-top-1: slack, electrical, clocks, corners, constrained, exceptions, sdc pass; setup +16.4 ps at SS on u_bank3/sts_drop to u_regs.drop_count[7]; port skew 38.2 ps at SS; whole run not made"
+2026-12-25-handoff-1,966f790,all,hand-off views (make handoff),,,,,,,,,"every level of both revisions from the working build's signed-off databases: GDS, LEF, netlists, Liberty at SS/TT/FF one session each, SPEF per corner, SDC by mode; all six pass the record check (sign-off PASS on the same database, GDS and SDC)"

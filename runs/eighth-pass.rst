@@ -1,0 +1,93 @@
+Eighth pass: sign-off as one graph, the clean run begun, ECO 2's top on A
+=========================================================================
+
+This pass changed no design, flow or constraint file. It made ``make signoff`` one graph of
+steps that run side by side, began the clean sign-off run of both revisions from an empty
+build folder, built ECO 2's top on revision A without ECO 1, and built the hand-off views of
+both revisions. Figures name their run in ``runs/runs.csv``.
+
+Sign-off as one graph
+---------------------
+
+``make signoff`` ran its levels one after another: the bank's and the sorter's flow, then
+each level's sign-off run, then the own checks, then revision B, for well over a working
+session. It is now a graph of steps (``signoff.mk``) that make runs four at a time
+(``SIGNOFF_JOBS``), each as soon as what it reads is built:
+
+- the bank's sign-off run, ECO 1's and ECO 2's bank stages, B's bank stage, views and
+  synthesis, and ECO 1's and ECO 2's own bank sign-off runs, beside the sorter's flow;
+- the sorter's sign-off run beside the top's flow;
+- A's top sign-off run beside B's top ECO stage (the top's run comes after the partitions'
+  runs, since its check ``levels`` reads them);
+- the own checks, B's checks and the hand-off views of both revisions last.
+
+Each step writes PASS or FAIL to ``build/signoff-steps/STEP.status`` and its log beside it,
+and exits 0, so that every step whose inputs were built runs even when another step fails.
+A flow stage that fails stops only the steps that need it (``make -k``), and the summary
+lists those as NOT RUN, which fails the sign-off. A sign-off run's step passes only on the
+verdict line ``SIGNOFF PASS`` (``signoff`` exits 0 on OPEN and PARTIAL as well).
+
+The graph was tried on two light steps and a step that does not exist
+(``make signoff-b SO_STEPS="four-state eco-count-fault no-such"``): the two passed, the
+third was listed as NOT RUN, and the target failed, as it must.
+
+The ECO stages now keep a stamp: the hash of their starts' stamps (a flow stage's, the
+closure's or another ECO stage's) and of every source under eco, flow, scripts, rtl and
+sim. A stage reruns only when that hash changes, or when its GDS or a start's stamp is
+missing. The flow stages and the closure stage had such stamps already. A sign-off run that
+a session's end stops can so be resumed by ``make signoff`` from its last finished stage;
+the sign-off runs and checks themselves are not stamped and run again each time. The check
+that a stamp that matches skips the stage was tried on ECO 2's bank stage in the working
+build; the try that a changed stamp reruns it was stopped after 20 s, and it had by then
+emptied that stage's results folder in the working build (not in the clean run's).
+
+The clean run
+-------------
+
+A clone of commit b73c06b in ``/var/cache/painswick/release``, with its build folder linked
+to an empty folder, runs ``make signoff SIGNOFF_JOBS=4`` from 03:52 UTC (2026-12-25-release-1).
+The flow runs at eight threads as always, so its stages should repeat the stages that were
+signed off. Its progress at the end of this session is in the section below.
+
+ECO 2's top on A without ECO 1
+------------------------------
+
+``make eco2-oit_resolver ECO_THREADS=8`` on A's closure top and ECO 2's bank views of A
+(2026-12-25-eco2-top-1): 104 cells added (14 flops, 9 repeaters, 1 tap buffer), none moved,
+138 nets routed, 0 routing markers, 66 minutes at low priority beside the clean run. Its
+timing-only sign-off run (2026-12-25-eco2-timing-1, ``--only timing``) passes every timing
+check::
+
+    setup/func/SS    0.016389 ns (at least 0), u_bank3/sts_drop to u_regs.drop_count[7]$_SDFF_PP0_/D
+    hold/func/SS     0.039099 ns (at least 0), u_sort/pix_rgba[6] to u_pixel_out.first_rgba[6]$_DFF_P_/D
+    port_skew/func/SS/core_clk  0.038176 ns (at most 0.05), 0 of 592 port registers over
+    slew/func/TT     50.088 ps (at most 60), 0 of 1872 pins over
+    slew/func/SS     0 pins over; worst _3580_/Y 0.2923 ns (at most 0.32)
+
+Worst hold over all corners is +13.9 ps (the figure ``hold_slack_ns``). The whole sign-off
+run of ECO 2's top on A was not run: it needs ECO 2's synthesized top and a sign-off run of
+ECO 2's bank first, and the cores went to the clean run.
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_OUT=build/handoff`` (2026-12-25-handoff-1) wrote the views of every
+level of both revisions from the working build's signed-off databases: GDS, LEF abstract,
+netlists with and without supplies, Liberty at SS, TT and FF each from a session of its
+own, SPEF per corner and the SDC by mode. Each level's manifest records the database's
+hash and that its sign-off run (verdict PASS) read that database, GDS and SDC. All six
+passed. They are now steps of ``make signoff``.
+
+CI time
+-------
+
+Not changed in this pass; it stays open. What was read, in the sorter's sign-off run
+2026-12-24-signoff-7 (under load from other runs): the bench check's Verilator build of the
+whole resolver bench took from 15:31:40 to 15:54:35, while a bench run takes about a second
+of wall time in Verilator's own report (``+test=ring``: 1.143 s). The coverage check's build
+took from 15:31:34 to 15:41:09, and each of its instrumented runs about five minutes
+(``+test=hazard`` 15:41:09 to 15:46:54). The mutant check's netlist read ended at 15:46:56
+and its mutated runs at 16:01:15. CI runs these function checks at all three levels, and
+each partition is tested where it stands, by the top's bench, so each level's checks build
+and run the whole resolver. A bench of each partition's own, or shorter instrumented runs,
+would shorten them; neither was written.
