@@ -49,7 +49,7 @@ $(eval $(call so_step,b-bank-views,so-b-oit_bank,$$(MAKE) --no-print-directory b
 # Both patches' tree once, then each level's netlist; the views are the step before
 $(eval $(call so_step,b-synth,so-b-bank-views sort-views-6_final,$$(MAKE) --no-print-directory -o b-bank-views b-synth-oit_bank b-synth-oit_resolver))
 $(eval $(call so_step,b-oit_resolver,top-closure so-b-bank-views,$$(MAKE) --no-print-directory b-oit_resolver ECO_THREADS=8))
-# ECO 1's and ECO 2's own sign-off of the bank, each on its own netlist
+# ECO 1's and ECO 2's own sign-off of the bank alone, each on its own netlist (make signoff-eco)
 $(eval $(call so_step,eco1-synth,,$$(MAKE) --no-print-directory eco1-synth-oit_bank))
 $(eval $(call so_step,eco2-synth,,$$(MAKE) --no-print-directory eco2-synth-oit_bank))
 $(eval $(call so_step,eco1-signoff,so-eco1-oit_bank so-eco1-synth,$(call so_verdict,signoff/eco1/oit_bank.toml,build/signoff-eco1/oit_bank,$(SO_CORES))))
@@ -72,13 +72,16 @@ SO_B := b-signoff-oit_resolver eco1-oit_bank eco2-oit_bank b-oit_bank b-bank-vie
   b-signoff-oit_bank b-scan-shift b-flat-timing eco-count eco-count-fault handoff-b
 SO_ECO := eco1-synth eco2-synth eco1-signoff eco2-signoff
 
-.PHONY: signoff signoff-a signoff-b so-summary
-signoff: SO_STEPS = $(SO_A) $(SO_B) $(SO_ECO)
+# The release's sign-off is both revisions' (signoff). Each ECO's own sign-off on A's bank
+# alone (signoff-eco) is no part of either revision, and runs apart.
+.PHONY: signoff signoff-a signoff-b signoff-eco
+signoff: SO_STEPS = $(SO_A) $(SO_B)
 signoff-a: SO_STEPS = $(SO_A)
 signoff-b: SO_STEPS = $(SO_B)
+signoff-eco: SO_STEPS = eco1-oit_bank eco2-oit_bank $(SO_ECO)
 
 # Every step of the set, then the summary: one line a step, and the wall time
-signoff signoff-a signoff-b:
+signoff signoff-a signoff-b signoff-eco:
 	@rm -rf $(SO) && mkdir -p $(SO)
 	@date -u +%s > $(SO)/start
 	@echo "$@ at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), $(SIGNOFF_JOBS) steps side by side; log $(SO)/make.log"

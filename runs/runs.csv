@@ -74,3 +74,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-25-eco2-top-1,966f790,oit_resolver,ECO stage (ECO 2 on A),,,,0,0,,,,"make eco2-oit_resolver ECO_THREADS=8 on A's closure top with ECO 2's bank views of A (no ECO 1): 104 cells added (14 flops, 9 repeaters, 1 tap buffer), none moved, 138 nets routed, 0 routing markers, 66 minutes at nice 10 beside the clean run; see eighth-pass.rst"
 2026-12-25-eco2-timing-1,966f790,oit_resolver,signoff (timing only),16.4,0.0,13.9,,,,,,"--only timing -j 4 on 2026-12-25-eco2-top-1: slack, electrical, clocks, corners, constrained, exceptions, sdc pass; setup +16.4 ps at SS on u_bank3/sts_drop to u_regs.drop_count[7]; port skew 38.2 ps at SS; whole run not made"
 2026-12-25-handoff-1,966f790,all,hand-off views (make handoff),,,,,,,,,"every level of both revisions from the working build's signed-off databases: GDS, LEF, netlists, Liberty at SS/TT/FF one session each, SPEF per corner, SDC by mode; all six pass the record check (sign-off PASS on the same database, GDS and SDC)"
+2026-12-25-eco2-bank-signoff-1,966f790,oit_bank,ECO 2 sign-off (bank alone),44.3,0.0,4.26,0,0,1771,10143,,"signoff/eco2/oit_bank.toml -j 4 on ECO 2's bank stage of A (2026-12-24-eco2-bank-1): SIGNOFF FAIL, 28 passed; frozen fails on layers M6 and V5 (23 VIA56 changes on clock nets of the gather, moved by the router when it routed the new flop's clock leaf and scan enable nets whole); record has no row for oit_bank-eco2; see eighth-pass.rst"
