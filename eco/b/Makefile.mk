@@ -37,7 +37,7 @@ $(eval $(call eco_stage,b,oit_bank,eco/eco2/bank.tcl,build/eco/eco1/flow/oit_ban
 b-bank-views:
 	VIEW_RESULTS=$(CURDIR)/build/eco/b/flow/oit_bank/results/asap7/oit_bank/b \
 	  scripts/flow/write_views.sh oit_bank 6_final $(CURDIR)/build/flow/oit_bank/views/b
-	rm -rf build/flow/oit_sort/views/b
+	rm -rf build/flow/oit_sort/views/b && mkdir -p build/flow/oit_sort/views
 	ln -s 6_final build/flow/oit_sort/views/b
 
 # ECO 2's top netlist ECO on A's routed top, on B's bank views and GDS. The top script checks

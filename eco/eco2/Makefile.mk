@@ -68,7 +68,7 @@ $(eval $(call eco_synth,eco2,oit_resolver,$(ECO2_TREE),eco2-tree,PARTITION_VIEWS
 eco2-bank-views:
 	VIEW_RESULTS=$(CURDIR)/build/eco/eco2/flow/oit_bank/results/asap7/oit_bank/eco2 \
 	  scripts/flow/write_views.sh oit_bank 6_final $(CURDIR)/build/flow/oit_bank/views/eco2
-	rm -rf build/flow/oit_sort/views/eco2
+	rm -rf build/flow/oit_sort/views/eco2 && mkdir -p build/flow/oit_sort/views
 	ln -s 6_final build/flow/oit_sort/views/eco2
 
 # The top's netlist ECO on A's routed top, without ECO 1, on ECO 2's bank views and GDS
