@@ -46,8 +46,30 @@ The clean run
 
 A clone of commit b73c06b in ``/var/cache/painswick/release``, with its build folder linked
 to an empty folder, runs ``make signoff SIGNOFF_JOBS=4`` from 03:52 UTC (2026-12-25-release-1).
-The flow runs at eight threads as always, so its stages should repeat the stages that were
-signed off. Its progress at the end of this session is in the section below.
+The flow runs at eight threads as always. What it showed in this session:
+
+- The bank's flow (2 h 10 min from synthesis to GDS, beside the sorter's) came out equal to
+  the signed-off bank: the netlist, DEF and SDC are byte for byte the same, and the SPEF
+  differs only in its date line. Its sign-off run passed (28 checks, setup +44.54 ps, hold
+  +4.57 ps, as in 2026-12-24-signoff-5).
+- That run judged no lock: the clone's ``../shared`` did not exist, and ``lock`` is then not
+  applicable. A link beside the clone to the locked files now lets it compare them
+  (``signoff lock``: LOCK PASS in the clone); the runs that count are made again in the run
+  that ends the clean sign-off.
+- The sorter's flow (about 4 h 25 min to GDS) gave the same netlist and SDC as the signed-off
+  sorter, but not the same wires: the DEFs differ in about 248,000 lines of routing. Detailed
+  routing at eight threads does not repeat exactly here, so the clean run's sorter is judged
+  by its own sign-off run, and its thin setup margin (+3.42 ps in 2026-12-24-signoff-7) may
+  move.
+- B's bank views failed: the step ran before the sorter's views folder existed, so the link
+  to it could not be made. Fixed in commit 955c9f6 (the folder is made first); that step and
+  the B steps after it are made again when the run resumes.
+- ECO 2's own bank run failed on frozen layers, as in the working build (above); at commit
+  b73c06b it was still a step of ``make signoff``.
+- At the end of the session the top's flow had reached detailed routing. The run stops
+  with the session. It resumes with ``make signoff`` in the same clone after a pull; the
+  pulled commits change no flow input, so the flow stages' stamps still hold. The sign-off
+  runs and checks run again in the invocation that ends the clean run.
 
 ECO 2's top on A without ECO 1
 ------------------------------
@@ -83,13 +105,23 @@ them (setup +44.3 ps, hold +4.26 ps, DROP_COUNT 4,095 in both tests)::
     record: runs/signoff.csv has no row for oit_bank-eco2: run once with --record, and commit it
 
 This configuration alone holds the layers M6 and V5 (``[frozen] layers``), on the grounds
-that the ECO's nets are routed on M2 to M5. They are, but the script also strips the wires
-of the new flop's clock leaf and scan enable nets so that the ECO route takes them whole, and
-in routing those the router moved the M5-M6 vias of 23 clock nets of the gather. The
+that the ECO's nets are routed on M2 to M5. Two scratch runs of the ECO stage, outside the
+repository and at low priority, found where the changes come from (2026-12-25-eco2-probe-1
+and -2), each judged by ``--only frozen`` on its result:
+
+- the ECO script with the clock leaf and scan enable nets left wired (only the strobe's and
+  the chain's nets stripped): 0 routing markers, the same 23 changes;
+- the ECO stage with no edit at all: its detailed route began from 273 violations, ended
+  with 0 markers, and gave the same 23 changes (plus the two new names that then match no
+  change).
+
+So the ECO stage's own detailed route, run on A's routed bank, moves the M5-M6 vias of the
+gather's 23 clock nets whatever the ECO does; ECO 2's edits are not the cause. The
 clock-tree item (its cells and connections) passes. B's bank configuration holds no layers,
 and B's bank passed its whole run (2026-12-24-signoff-b-1). The miss stays open: the fix is
-an ECO route that holds the wires of the nets that it does not change, and it was not
-written in this pass. The record row was not written, since the run failed.
+an ECO route that holds every wire it was not asked to change (or A's bank routed so that
+the router finds nothing to redo there), and it was not written in this pass. The record
+row was not written, since the run failed.
 
 Both ECOs' own bank runs are therefore no longer part of ``make signoff``, whose verdict is
 both revisions'; ``make signoff-eco`` runs them.

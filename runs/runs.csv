@@ -75,3 +75,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-25-eco2-timing-1,966f790,oit_resolver,signoff (timing only),16.4,0.0,13.9,,,,,,"--only timing -j 4 on 2026-12-25-eco2-top-1: slack, electrical, clocks, corners, constrained, exceptions, sdc pass; setup +16.4 ps at SS on u_bank3/sts_drop to u_regs.drop_count[7]; port skew 38.2 ps at SS; whole run not made"
 2026-12-25-handoff-1,966f790,all,hand-off views (make handoff),,,,,,,,,"every level of both revisions from the working build's signed-off databases: GDS, LEF, netlists, Liberty at SS/TT/FF one session each, SPEF per corner, SDC by mode; all six pass the record check (sign-off PASS on the same database, GDS and SDC)"
 2026-12-25-eco2-bank-signoff-1,966f790,oit_bank,ECO 2 sign-off (bank alone),44.3,0.0,4.26,0,0,1771,10143,,"signoff/eco2/oit_bank.toml -j 4 on ECO 2's bank stage of A (2026-12-24-eco2-bank-1): SIGNOFF FAIL, 28 passed; frozen fails on layers M6 and V5 (23 VIA56 changes on clock nets of the gather, moved by the router when it routed the new flop's clock leaf and scan enable nets whole); record has no row for oit_bank-eco2; see eighth-pass.rst"
+2026-12-25-eco2-probe-1,scratch,oit_bank,ECO stage (scratch),,,,,0,,,,"ECO 2's bank script with the clock leaf and scan enable nets left wired, outside the repository at nice 19: 0 routing markers; --only frozen gives the same 23 M6/V5 via changes on the gather's clock nets as 2026-12-25-eco2-bank-signoff-1"
+2026-12-25-eco2-probe-2,scratch,oit_bank,ECO stage (scratch),,,,,0,,,,"the ECO stage with no edit on A's routed bank: detailed route from 273 violations to 0 markers; --only frozen gives the same 23 M6/V5 via changes, so the stage's own route moves them, not ECO 2's edits"
+2026-12-25-release-1,b73c06b,all,clean make signoff (stopped by the session's end),,,,,,,,,"clone of b73c06b, build folder empty, make signoff SIGNOFF_JOBS=4 from 03:52 UTC: bank flow 2 h 10 min, equal to the signed-off bank (netlist, DEF, SDC), sign-off PASS (lock not applicable: no ../shared beside the clone, linked since); sorter flow about 4 h 25 min, same netlist, different wires; B bank sign-off PASS; B bank views FAIL (sorter views folder missing, fixed in 955c9f6); ECO 2 bank's own run FAIL (frozen layers); top reached detailed routing; resumes next session"
