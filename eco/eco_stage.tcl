@@ -11,6 +11,22 @@ foreach script $::env(ECO_SCRIPTS) {
 }
 global_route -end_incremental
 
+# With ECO_HOLD_WIRES = 1, only the nets that the edits left without wires are routed, and
+# every other wire stays as it is (eco/hold_route.py, in a session of its own)
+if {[info exists ::env(ECO_HOLD_WIRES)] && $::env(ECO_HOLD_WIRES) == 1} {
+  global_connect
+  check_placement
+  set ::env(ECO_UNROUTED) $::env(ECO_RESULTS)/6_eco_unrouted
+  set ::env(ECO_OUT_ODB) $::env(ECO_RESULTS)/6_1_fill.odb
+  set ::env(ECO_THREADS) [ord::thread_count]
+  write_db $::env(ECO_UNROUTED).odb
+  write_def $::env(ECO_UNROUTED).def
+  write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+  exec openroad -python -no_init [file join [file dirname [info script]] hold_route.py] >@ stdout 2>@ stderr
+  file delete $::env(ECO_UNROUTED).odb $::env(ECO_UNROUTED).def
+  exit
+}
+
 # Detailed routing as in the flow's route step
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1

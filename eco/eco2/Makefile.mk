@@ -59,7 +59,11 @@ eco2-function: eco2-tree
 
 # The netlist ECO on revision A's routed bank, routed, with its final report and GDS. The top's
 # ECO needs the bank's views with the sts_drop pin, written from that result.
+# Its configuration holds M6 and V5 as they were, for a stepping that changes the lower masks
+# alone: the stage routes only the nets whose pins changed and keeps every other wire
+# (eco/hold_route.py). A route of the whole bank moved 23 clock vias on V5 with no edit at all.
 $(eval $(call eco_stage,eco2,oit_bank,eco/eco2/bank.tcl,build/flow/oit_bank/results/asap7/oit_bank/base,build/flow/oit_bank/objects/asap7/oit_bank/base/vars.sh,base,,,build/flow/oit_bank/stamps/final))
+eco2-oit_bank-run: export ECO_HOLD_WIRES = 1
 
 $(eval $(call eco_synth,eco2,oit_bank,$(ECO2_TREE),eco2-tree))
 $(eval $(call eco_synth,eco2,oit_resolver,$(ECO2_TREE),eco2-tree,PARTITION_VIEWS=eco2))

@@ -1,0 +1,234 @@
+# Routing of an ECO's changed nets that holds every other wire as it is.
+#
+# The ECO stage (eco/eco_stage.tcl) runs this when ECO_HOLD_WIRES is 1, after its edits:
+#   openroad -python -no_init eco/hold_route.py
+# detailed_route on a whole routed database routes every net again from its guides, and moved
+# clock vias that no edit touched. Here a scratch session reads the edited design from its DEF
+# (ECO_UNROUTED.def), turns every net that has wires into a special net whose shapes are
+# special wires, so that the router keeps them as they are, and routes the nets left without
+# wires: those whose pins the edits changed. Their wires are then copied, path by path, into the
+# edited database (ECO_UNROUTED.odb), which is written as ECO_OUT_ODB. No other net's wiring
+# changes in that database, since it is never routed.
+#
+# Environment: ECO_UNROUTED (path without .odb or .def), ECO_OUT_ODB, TECH_LEF, SC_LEF,
+# ADDITIONAL_LEFS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, ECO_THREADS, ECO_RESULTS, and the
+# flow's detailed route settings that eco_stage.tcl also reads (OR_SEED, VIA_IN_PIN_*, ...).
+import os
+import sys
+
+import odb
+import openroad
+from openroad import Design, Tech
+
+
+def fail(message):
+    print(f"[ERROR FLW-0986] hold route: {message}", flush=True)
+    sys.exit(1)
+
+
+def info(number, message):
+    print(f"[INFO FLW-{number:04d}] {message}", flush=True)
+
+
+env = os.environ
+unrouted = env["ECO_UNROUTED"]
+openroad.set_thread_count(int(env.get("ECO_THREADS", "4")))
+
+tech = Tech()
+tech.readLef(env["TECH_LEF"])
+for lef in env["SC_LEF"].split() + env.get("ADDITIONAL_LEFS", "").split():
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(unrouted + ".def")
+block = design.getBlock()
+
+
+def signal_terms(net):
+    return len(net.getITerms()) + len(net.getBTerms())
+
+
+# The nets to route: signal nets with two or more pins and no wires
+changed = []
+held = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    wire = net.getWire()
+    if wire is None:
+        if signal_terms(net) >= 2:
+            changed.append(net.getName())
+        continue
+    # Every shape of the wire becomes a special wire shape
+    swire = odb.dbSWire_create(net, "ROUTED")
+    itr = odb.dbWirePathItr()
+    itr.begin(wire)
+    path = odb.dbWirePath()
+    part = odb.dbWirePathShape()
+    shapes = 0
+    while itr.getNextPath(path):
+        while itr.getNextShape(part):
+            shape = part.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() or shape.getVia()
+                if via is None:
+                    fail(f"{net.getName()}: a via without a definition")
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
+            shapes += 1
+    if shapes == 0:
+        fail(f"{net.getName()} has a wire with no shapes")
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+
+if not changed:
+    fail("no net is left to route")
+info(980, f"{held} nets held as special wires, {len(changed)} nets to route: "
+     + " ".join(sorted(changed)[:20]) + (" ..." if len(changed) > 20 else ""))
+
+low, high = env["MIN_ROUTING_LAYER"], env["MAX_ROUTING_LAYER"]
+design.evalTclString(f"set_routing_layers -signal {low}-{high}")
+design.evalTclString("global_route -verbose")
+
+route_args = []
+for var, flag in (("dbProcessNode", "-db_process_node"), ("OR_SEED", "-or_seed"),
+                  ("OR_K", "-or_k"), ("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
+                  ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer")):
+    if env.get(var):
+        route_args += [flag, env[var]]
+report = os.path.join(env["ECO_RESULTS"], "eco_route_drc.rpt")
+design.evalTclString(f"detailed_route -output_drc {report} -verbose 1 " + " ".join(route_args))
+markers = int(design.evalTclString("detailed_route_num_drvs"))
+info(970, f"{markers} routing markers after the ECO")
+if markers > 0:
+    print(f"[ERROR FLW-0971] the ECO's routing left {markers} markers", flush=True)
+    sys.exit(1)
+
+# The routed nets' wires, copied into the edited database
+target_db = odb.dbDatabase.create()
+odb.read_db(target_db, unrouted + ".odb")
+target = target_db.getChip().getBlock()
+target_tech = target_db.getTech()
+D = odb.dbWireDecoder
+
+
+def copy_wire(source_net, target_net):
+    if target_net.getWire() is not None:
+        fail(f"{target_net.getName()} already has wires in the edited database")
+    source = source_net.getWire()
+    if source is None:
+        fail(f"{source_net.getName()} was not routed")
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(target_net))
+    junctions = {}
+    ops = 0
+    # Entries of the wire that open a patch (opcode 14, WOP_RECT, in the low five bits)
+    rects = [n for n in range(source.length()) if source.getOpcode(n) & 0x1F == 14]
+
+    def layer_of():
+        layer = target_tech.findLayer(decoder.getLayer().getName())
+        if layer is None:
+            fail(f"layer {decoder.getLayer().getName()} is missing")
+        return layer
+
+    def remember(new_id):
+        junctions[decoder.getJunctionId()] = new_id
+
+    while True:
+        op = decoder.next()
+        if op == D.END_DECODE:
+            break
+        ops += 1
+        if op == D.PATH:
+            encoder.newPath(layer_of(), decoder.getWireType())
+        elif op == D.JUNCTION:
+            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
+        elif op == D.SHORT:
+            encoder.newPathShort(junctions[decoder.getJunctionValue()], layer_of(),
+                                 decoder.getWireType())
+        elif op == D.VWIRE:
+            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], layer_of(),
+                                       decoder.getWireType())
+        elif op == D.POINT:
+            x, y = decoder.getPoint()
+            remember(encoder.addPoint(x, y))
+        elif op == D.POINT_EXT:
+            x, y, ext = decoder.getPoint_ext()
+            remember(encoder.addPoint(x, y, ext))
+        elif op == D.TECH_VIA:
+            via = target_tech.findVia(decoder.getTechVia().getName())
+            if via is None:
+                fail(f"via {decoder.getTechVia().getName()} is missing")
+            remember(encoder.addTechVia(via))
+        elif op == D.VIA:
+            via = target.findVia(decoder.getVia().getName())
+            if via is None:
+                fail(f"block via {decoder.getVia().getName()} is missing")
+            remember(encoder.addVia(via))
+        elif op == D.RECT:
+            # The decoder's getRect has no Python binding: the k-th RECT is read from the
+            # wire's own entries, an opcode that holds the first delta and three operands
+            if not rects:
+                fail(f"{source_net.getName()}: more patches decoded than the wire holds")
+            index = rects.pop(0)
+            encoder.addRect(*(source.getData(index + k) for k in range(4)))
+        elif op == D.ITERM:
+            iterm = decoder.getITerm()
+            inst = target.findInst(iterm.getInst().getName())
+            term = inst.findITerm(iterm.getMTerm().getName()) if inst else None
+            if term is None:
+                fail(f"pin {iterm.getInst().getName()}/{iterm.getMTerm().getName()} is missing")
+            encoder.addITerm(term)
+        elif op == D.BTERM:
+            term = target.findBTerm(decoder.getBTerm().getName())
+            if term is None:
+                fail(f"port {decoder.getBTerm().getName()} is missing")
+            encoder.addBTerm(term)
+        elif op == D.RULE:
+            fail(f"{source_net.getName()}: a non-default rule")
+        else:
+            fail(f"{source_net.getName()}: wire opcode {op} not handled")
+    encoder.end()
+    if rects:
+        fail(f"{source_net.getName()}: {len(rects)} patches of the wire were not decoded")
+    return ops
+
+
+def wire_shapes(net):
+    """Every shape of a net's wire, as layer or via name and box, in a sorted list"""
+    found = []
+    itr = odb.dbWirePathItr()
+    itr.begin(net.getWire())
+    path = odb.dbWirePath()
+    part = odb.dbWirePathShape()
+    while itr.getNextPath(path):
+        while itr.getNextShape(part):
+            shape = part.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                found.append((via.getName(),) + tuple(shape.getViaXY()))
+            else:
+                found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(),
+                              shape.xMax(), shape.yMax()))
+    return sorted(found)
+
+
+for name in changed:
+    target_net = target.findNet(name)
+    if target_net is None:
+        fail(f"net {name} is missing in the edited database")
+    copy_wire(block.findNet(name), target_net)
+    # The copy must hold the same shapes as the route
+    routed, copied = wire_shapes(block.findNet(name)), wire_shapes(target_net)
+    if routed != copied or not routed:
+        fail(f"{name}: the copied wire has {len(copied)} shapes against {len(routed)} routed, "
+             "or they differ")
+
+odb.write_db(target_db, env["ECO_OUT_ODB"])
+info(981, f"{len(changed)} nets routed and copied, other wiring as it was; "
+     f"written {env['ECO_OUT_ODB']}")
