@@ -10,7 +10,9 @@ variant = $$([ $$level = oit_resolver ] && echo 3_place || echo base)
 .PHONY: test test-model test-function test-flow test-early test-targets
 
 # The function checks run beside the flow, which leaves most cores idle while
-# it places one level after another
+# it places one level after another. They run at a lower priority: the flow is the longer
+# path, and in a CI run of commit ef6bdb6 the sorter's synthesis, 4.5 minutes of CPU, took
+# 27 minutes beside the three levels' function checks at equal priority
 test: test-model
 	@mkdir -p $(SIGNOFF_CI)
 	@$(MAKE) --no-print-directory test-function > $(SIGNOFF_CI)/test-function.log 2>&1 & function=$$!; \
@@ -31,7 +33,7 @@ test-function:
 	@mkdir -p $(SIGNOFF_CI)
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+	  nice -n 10 signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_CI)/function/$$level > $(SIGNOFF_CI)/function-$$level.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -42,7 +44,8 @@ test-function:
 	exit $$status
 
 # The flow through placement of every level, with the bank's placed-design checks
-# The two partitions go side by side; the flow's own steps run one after another
+# The two partitions go side by side, and so do their views for the top; the flow's own steps
+# run one after another
 test-flow:
 	@mkdir -p $(SIGNOFF_CI)
 	@$(MAKE) bank-place > $(SIGNOFF_CI)/bank-place.log 2>&1 & bank=$$!; \
@@ -50,7 +53,7 @@ test-flow:
 	wait $$bank; bank=$$?; \
 	tail -n 3 $(SIGNOFF_CI)/bank-place.log $(SIGNOFF_CI)/sort-place.log; \
 	test $$bank = 0 -a $$sort = 0
-	$(MAKE) top-place PARTITION_VIEWS=3_place
+	$(MAKE) -j2 top-place PARTITION_VIEWS=3_place
 	$(MAKE) flow-ci
 
 # The three levels side by side
