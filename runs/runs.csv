@@ -78,3 +78,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-25-eco2-probe-1,scratch,oit_bank,ECO stage (scratch),,,,,0,,,,"ECO 2's bank script with the clock leaf and scan enable nets left wired, outside the repository at nice 19: 0 routing markers; --only frozen gives the same 23 M6/V5 via changes on the gather's clock nets as 2026-12-25-eco2-bank-signoff-1"
 2026-12-25-eco2-probe-2,scratch,oit_bank,ECO stage (scratch),,,,,0,,,,"the ECO stage with no edit on A's routed bank: detailed route from 273 violations to 0 markers; --only frozen gives the same 23 M6/V5 via changes, so the stage's own route moves them, not ECO 2's edits"
 2026-12-25-release-1,b73c06b,all,clean make signoff (stopped by the session's end),,,,,,,,,"clone of b73c06b, build folder empty, make signoff SIGNOFF_JOBS=4 from 03:52 UTC: bank flow 2 h 10 min, equal to the signed-off bank (netlist, DEF, SDC), sign-off PASS (lock not applicable: no ../shared beside the clone, linked since); sorter flow about 4 h 25 min, same netlist, different wires; B bank sign-off PASS; B bank views FAIL (sorter views folder missing, fixed in 955c9f6); ECO 2 bank's own run FAIL (frozen layers); top reached detailed routing; resumes next session"
+2026-12-25-eco2-bank-hold-1,82bd32f,oit_bank,ECO stage (ECO 2 on A),,,,0,0,,,,"make eco2-oit_bank with ECO_HOLD_WIRES = 1 (eco/hold_route.py): 3 cells added, none moved; 9687 nets held as special wires in a scratch session from the DEF, the 7 nets whose pins changed (clock leaf clknet_leaf_8_core_clk_regs, scan enable net1529, chain u_append/_018_, drop event u_append/_191_, sts_drop_qn, sts_drop_true, sts_drop) routed with 0 markers and copied into the edited database, each copy's shapes equal to the route's; 10 minutes at 4 threads; see ninth-pass.rst"
+2026-12-25-eco2-bank-signoff-2,82bd32f,oit_bank,ECO 2 sign-off (bank alone),44.42,0.0,4.57,0,0,1771,10143,,"signoff/eco2/oit_bank.toml -j 4 --record on 2026-12-25-eco2-bank-hold-1: SIGNOFF PASS, 29 checks; frozen 8 of 8 including layers M6 and V5 (failed in 2026-12-25-eco2-bank-signoff-1); DROP_COUNT 4,095 in both tests; 16 figures recorded in runs/signoff.csv; 41 minutes"

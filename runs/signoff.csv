@@ -45,6 +45,22 @@ oit_bank-eco1,setup_slack_ns,0.044282
 oit_bank-eco1,synth_cells,6922
 oit_bank-eco1,timed_endpoints,13124
 oit_bank-eco1,wire_length_um,70304.9
+oit_bank-eco2,bench_append_cycles,1024
+oit_bank-eco2,bench_drop_count_layers,4095
+oit_bank-eco2,bench_drop_count_step,4095
+oit_bank-eco2,bench_tile_cycles,4143
+oit_bank-eco2,cell_area_um2,1770.58
+oit_bank-eco2,core_area_um2,10142.5
+oit_bank-eco2,die_area_um2,10582.2
+oit_bank-eco2,excepted_endpoints,0
+oit_bank-eco2,exceptions,4
+oit_bank-eco2,hold_slack_ns,0.00457
+oit_bank-eco2,period_ns,1
+oit_bank-eco2,power_mw,58.0442
+oit_bank-eco2,setup_slack_ns,0.04442
+oit_bank-eco2,synth_cells,6873
+oit_bank-eco2,timed_endpoints,13126
+oit_bank-eco2,wire_length_um,69759
 oit_resolver,bench_append_cycles,1024
 oit_resolver,bench_tile_cycles,4143
 oit_resolver,cell_area_um2,1433.53
