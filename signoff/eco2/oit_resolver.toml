@@ -1,8 +1,10 @@
-# Resolver top, revision B (ECO 2): DROP_COUNT beside the ring node, fed by the banks' drop
-# strobes. The RTL and bench are the patched tree that make eco2-tree writes, and the layout is
-# revision A's routed top with the netlist ECO of the count, routed on the ECO bank's views.
+# Resolver top with ECO 2 alone on revision A: DROP_COUNT beside the ring node, fed by the banks'
+# drop strobes. The RTL and bench are the patched tree that make eco2-tree writes, and the layout
+# is revision A's routed top with the netlist ECO of the count, routed on the ECO bank's views.
+# Its own name keeps its recorded figures apart from revision A's top.
 include = "signoff/oit_resolver.limits.toml"
 design = "build/eco/eco2/designs/oit_resolver.json"
+name = "oit_resolver-eco2"
 
 # The banks are the ECO's, with the sts_drop pin. Their views are written from the ECO's routed
 # bank as A's are (make eco2-bank-views). The sorter is revision A's.
