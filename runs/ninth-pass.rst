@@ -118,11 +118,19 @@ Revision A's sign-off check groups for timing, run on the clean top before any c
                        45 of 590 port registers over
                        slew/func/TT: 125.21 ps (at most 60), u_tile_seq.ctl_resolve[2]$_SDFF_PP0_/CLK
 
-Most of the 45 late port registers hang on the pixel output stage's first clock gate: all 32
-bits of ``u_pixel_out.first_rgba`` and the 10 of ``first_index``, at up to 635.6 ps against
-the mean of 529.6 ps (the SS report's clock pin arrivals, read by sorting them). Besides
-these, there are two of ``u_tile_seq.ctl_resolve`` and ``u_input.north_valid[3]``. In the
-working top, only ``first_rgba[10]`` of that group was late, at 605 ps.
+Most of the 45 late port registers are the pixel output registers behind the output
+stage's second clock gate. All 32 bits of ``u_pixel_out.pix_rgba`` and the 10 of
+``pix_index`` stand at 587.5 to 589.6 ps, against the mean of 529.6 ps and its bound of
+579.6 ps. Besides these, ``first_rgba[2]`` (the head of a scan chain) is at 631.9 ps, and
+``u_core_reset.resample_second_n[2]`` and ``u_pixel_out.second_valid`` are at 585.8 and
+585.5 ps. These figures come from the run's SS clock pin arrivals (``sta.tsv``), sorted.
+
+A read-only script outside the repository walked the clock paths of the late registers. It
+used the flow's extraction and the mean of ``/opt/signoff/sdc.tcl``, and found 596 port
+registers with a mean of 510.1 ps. In its walk, the second gate's clock input hangs on a far
+buffer at 558 ps, which hangs on ``delaybuf_6_core_clk`` at 515 ps. The two east registers
+hang, as in the working top, on far buffers beyond a wire buffer in the south strip. In the
+working top, the late ones were those two east registers and ``first_rgba[10]``.
 
 The working top needed the same two kinds of fixes, in fewer places: 18 slew misses and 3
 late port registers. The strip repeaters find their nets in the database, and they built on

@@ -81,6 +81,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-25-eco2-bank-hold-1,82bd32f,oit_bank,ECO stage (ECO 2 on A),,,,0,0,,,,"make eco2-oit_bank with ECO_HOLD_WIRES = 1 (eco/hold_route.py): 3 cells added, none moved; 9687 nets held as special wires in a scratch session from the DEF, the 7 nets whose pins changed (clock leaf clknet_leaf_8_core_clk_regs, scan enable net1529, chain u_append/_018_, drop event u_append/_191_, sts_drop_qn, sts_drop_true, sts_drop) routed with 0 markers and copied into the edited database, each copy's shapes equal to the route's; 10 minutes at 4 threads; see ninth-pass.rst"
 2026-12-25-eco2-bank-signoff-2,82bd32f,oit_bank,ECO 2 sign-off (bank alone),44.42,0.0,4.57,0,0,1771,10143,,"signoff/eco2/oit_bank.toml -j 4 --record on 2026-12-25-eco2-bank-hold-1: SIGNOFF PASS, 29 checks; frozen 8 of 8 including layers M6 and V5 (failed in 2026-12-25-eco2-bank-signoff-1); DROP_COUNT 4,095 in both tests; 16 figures recorded in runs/signoff.csv; 41 minutes"
 2026-12-25-release-2,4c78048,all,clean make signoff resumed (stopped),,,,,,,,,"the clone of 2026-12-25-release-1 pulled to 4c78048, make signoff SIGNOFF_JOBS=4 from 10:20 UTC; make ran the bank's and sorter's sign-off runs and ECO 1's and ECO 2's bank stages first and left the top's flow waiting, so it was stopped at 10:28 (sign-off runs repeat in the final invocation); then make top-final alone (detailed route 10:51 to 13:59, GDS 14:09) and, at 82bd32f, ECO 1's bank, B's bank, B's bank views and ECO 2's bank (held-wire route), all 0 routing markers; make top-closure then stopped at once: FLW-0951 no instance for clkbuf_far_63672/A (the clock ECO names the working top's tree buffers); see ninth-pass.rst"
-2026-12-25-clean-top-timing-1,4c78048,oit_resolver,signoff (timing only),51.99,0.0,14.41,,,,,,"--only timing -D final=6_final -j 6 on the clean run's routed top before any closure: slack passes; electrical fails (slew at SS 21 pins over, worst _2850_/A 408.4 ps against 320); clocks fail (port skew 102.2 ps at SS against 50, 45 of 590 port registers over, 42 of them under the pixel output stage's first clock gate; clock pin slew 125.2 ps at TT on u_tile_seq.ctl_resolve[2], 3 pins over)"
+2026-12-25-clean-top-timing-1,4c78048,oit_resolver,signoff (timing only),51.99,0.0,14.41,,,,,,"--only timing -D final=6_final -j 6 on the clean run's routed top before any closure: slack passes; electrical fails (slew at SS 21 pins over, worst _2850_/A 408.4 ps against 320); clocks fail (port skew 102.2 ps at SS against 50, 45 of 590 port registers over, 42 of them the pixel output registers pix_rgba and pix_index behind the output stage's second clock gate; clock pin slew 125.2 ps at TT on u_tile_seq.ctl_resolve[2], 3 pins over)"
 2026-12-25-eco2-top-2,82bd32f,oit_resolver,ECO stage (ECO 2 on A),,,,0,0,,,,"make eco2-oit_resolver ECO_THREADS=8 at nice 10 on A's closure top with the views of 2026-12-25-eco2-bank-hold-1: 104 cells added (14 flops, 9 repeaters, 1 tap buffer), none moved, 138 nets routed, 0 routing markers, 69 minutes"
 2026-12-25-eco2-top-signoff-1,82bd32f,oit_resolver,ECO 2 sign-off (top on A),15.98,0.0,13.9,0,0,1447,90965,,"signoff/eco2/oit_resolver.toml -j 8 --record at nice 10 on 2026-12-25-eco2-top-2: SIGNOFF PASS, 30 checks including frozen, equiv, clocks, levels and goals (DROP_COUNT 4,095 in both tests); 71 minutes; the configuration had no name, so its record went over A's top's rows in runs/signoff.csv, which were restored (a6a79d7 names it oit_resolver-eco2)"
