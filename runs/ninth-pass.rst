@@ -142,6 +142,21 @@ taps of the same tree at the right arrival near them, and hold cells for the sca
 that the moves make short. It was not written in this pass, and revision A's top is not
 signed off from a clean build.
 
+The held-wire route was then tried on the clean top's closure, with the strip repeaters alone
+and outside the repository (2026-12-25-closure-hold-1). If it had worked, each try of a
+clock ECO would take minutes instead of the whole-top route's hour. The stage held 10,434
+nets and gave the 92 changed nets to the router, which then read these counts::
+
+    [INFO DRT-0199]   Number of violations = 1344.     (0th iteration)
+        Completing 50% with 921 violations.          (1st iteration, 7.5 minutes in)
+
+The bank's route had started from none. Those counts are against the bank's zero, with 92
+short nets to route, and each iteration took about a quarter of an hour. The run was
+therefore stopped, as not converging. What the violations are was not read: the router
+writes its report only at the end. A likely cause is that shapes of the held nets break
+rules once they are special wires, on the top's wider clock rules or on M7, but this is not
+shown.
+
 The clean sorter's own sign-off run was started beside the rest
 (2026-12-25-clean-sort-signoff-1). It is recorded in ``runs/runs.csv``.
 
