@@ -142,6 +142,30 @@ taps of the same tree at the right arrival near them, and hold cells for the sca
 that the moves make short. It was not written in this pass, and revision A's top is not
 signed off from a clean build.
 
+The same probe was extended to propose moves (a dry run that builds nothing). It grouped
+each port register later than the mean by more than 30 ps under its clock gate, if one
+stands within three levels, or else under its leaf driver. For each group it wanted the
+input earlier by the worst lateness less 20 ps. It then looked for an ungated tree buffer
+within 80 um (144 candidates) that gives that arrival through one to three new stages,
+taken as 28 ps each plus 0.5 ps/um of wire:
+
+=================================== ====== ========== ==================================
+Group (input at SS)                 late   worst      proposed tap, stages (predicted)
+=================================== ====== ========== ==================================
+output stage's second gate (558 ps) 42     589.6 ps   clkbuf_1_1_0_clknet_region_east, 3 (503 ps)
+first gate (518 ps)                 1      631.9 ps   clkbuf_0_clknet_region_east, 1 (416 ps)
+far buffer of resample_second_n[2]  1      585.8 ps   delaybuf_12_core_clk, 2 (536 ps)
+far buffer of second_valid          1      585.5 ps   clkbuf_regs_0_core_clk, 1 (535 ps)
+=================================== ====== ========== ==================================
+
+The first gate's group has one late port register among its 42 sinks, and moving the gate
+would make all 42 earlier. A register behind a gate must stay behind it, since the gate
+holds its value. So that register can only take a new branch from the gate's own output,
+as ``first_rgba[10]`` did in the working top. That output is at 562 ps here, so one stage
+would give about 590 ps, still over the bound. Moving the gate, with the setup and hold
+that this costs its 42 registers timed, is the other choice. These proposals have not been built or timed.
+The hold cells that the moves may need on scan paths have not been worked out either.
+
 The held-wire route was then tried on the clean top's closure, with the strip repeaters alone
 and outside the repository (2026-12-25-closure-hold-1). If it had worked, each try of a
 clock ECO would take minutes instead of the whole-top route's hour. The stage held 10,434
