@@ -66,8 +66,8 @@ It read setup +15.98 ps, hold +13.9 ps, and DROP_COUNT 4,095 in both tests. The
 configuration had no ``name`` of its own, so its ``--record`` wrote its figures over
 revision A's top's rows in ``runs/signoff.csv``. Those rows were restored from the commit
 before, and the configuration is now named ``oit_resolver-eco2`` (commit a6a79d7). The run
-with the name was made again to record its own rows (2026-12-25-eco2-top-signoff-2; its
-result is in ``runs/runs.csv``).
+with the name was made again to record its own rows (2026-12-25-eco2-top-signoff-2):
+SIGNOFF PASS oit_resolver-eco2, 30 checks, the same figures.
 
 The clean run
 -------------
