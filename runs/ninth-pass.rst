@@ -181,8 +181,14 @@ writes its report only at the end. A likely cause is that shapes of the held net
 rules once they are special wires, on the top's wider clock rules or on M7, but this is not
 shown.
 
-The clean sorter's own sign-off run was started beside the rest
-(2026-12-25-clean-sort-signoff-1). It is recorded in ``runs/runs.csv``.
+The clean sorter's own sign-off run (2026-12-25-clean-sort-signoff-1, in the clone, output
+outside its build folder) passed::
+
+    SIGNOFF PASS oit_sort: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its setup margin is +1.98 ps against the working sorter's +3.42 ps, and its hold +5.30 ps
+against +5.35 ps. Its record check passed against the working sorter's recorded figures.
+The margin is thin, and the next clean build may land on either side of it.
 
 CI
 --
