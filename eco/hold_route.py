@@ -113,6 +113,9 @@ odb.read_db(target_db, unrouted + ".odb")
 target = target_db.getChip().getBlock()
 target_tech = target_db.getTech()
 D = odb.dbWireDecoder
+# ECO_HOLD_FAULT = 1 moves each copied wire's points by one database unit, so that the
+# shape check below is seen to fail on a wrong copy
+fault = env.get("ECO_HOLD_FAULT") == "1"
 
 
 def copy_wire(source_net, target_net):
@@ -156,6 +159,8 @@ def copy_wire(source_net, target_net):
                                        decoder.getWireType())
         elif op == D.POINT:
             x, y = decoder.getPoint()
+            if fault:
+                x += 1
             remember(encoder.addPoint(x, y))
         elif op == D.POINT_EXT:
             x, y, ext = decoder.getPoint_ext()

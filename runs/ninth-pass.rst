@@ -28,6 +28,11 @@ design to ``eco/hold_route.py``, which works in three steps:
    never routed. It fails unless the copy's shapes equal the route's. The other nets'
    wiring in that database is the start's.
 
+With ``ECO_HOLD_FAULT = 1`` the copy moves every point by one database unit. A run of ECO 2's
+bank stage so (2026-12-25-eco2-bank-hold-fault-1) stopped as it must::
+
+    [ERROR FLW-0986] hold route: sts_drop: the copied wire has 6 shapes against 7 routed, or they differ
+
 The decoder's ``getRect`` has no Python binding, so the script reads each patch from the
 wire's own entries (the first attempt stopped on a ``TypeError`` there). The shape check
 after each copy would show a patch read wrongly.
