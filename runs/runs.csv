@@ -87,4 +87,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-25-closure-hold-1,82bd32f,oit_resolver,closure stage (scratch),,,,,,,,,"outside the repository at nice 5: the closure's strip repeaters alone on the clean run's routed top with ECO_HOLD_WIRES = 1: 46 repeaters, 10434 nets held, 92 routed; detailed route 1344 violations after the 0th iteration and 921 halfway through the 1st (about 15 minutes an iteration), stopped as not converging; the violations were not read (the router writes its report at the end)"
 2026-12-25-eco2-top-signoff-2,a6a79d7,oit_resolver,ECO 2 sign-off (top on A),15.98,0.0,13.9,0,0,1447,90965,,"signoff/eco2/oit_resolver.toml (now named oit_resolver-eco2) -j 8 --record at nice 10 on 2026-12-25-eco2-top-2: SIGNOFF PASS oit_resolver-eco2, 30 checks; its 17 figures recorded under its own name in runs/signoff.csv; about 55 minutes"
 2026-12-25-clean-sort-signoff-1,4c78048,oit_sort,signoff (full),1.98,0.0,5.30,0,0,6969,12748,,"signoff/oit_sort.toml -j 5 in the clean run's clone on its sorter (flow of 2026-12-25-release-1, wires different from the working build's): SIGNOFF PASS, 28 checks, record included (within 2% of the working sorter's figures); setup +1.98 ps (working sorter +3.42 ps), hold +5.30 ps; about 50 minutes"
-2026-12-25-eco2-bank-hold-fault-1,e35b5a9,oit_bank,ECO stage (scratch fault),,,,,0,,,,"outside the repository: ECO 2's bank stage with ECO_HOLD_WIRES = 1 and ECO_HOLD_FAULT = 1 (every copied point moved by one database unit): 0 routing markers, then FLW-0986 'sts_drop: the copied wire has 6 shapes against 7 routed, or they differ' and the stage failed, as it must"
+2026-12-25-eco2-bank-hold-fault-1,816341d,oit_bank,ECO stage (scratch fault),,,,,0,,,,"outside the repository: ECO 2's bank stage with ECO_HOLD_WIRES = 1 and ECO_HOLD_FAULT = 1 (every copied point moved by one database unit): 0 routing markers, then FLW-0986 'sts_drop: the copied wire has 6 shapes against 7 routed, or they differ' and the stage failed, as it must"
