@@ -33,6 +33,8 @@ if {![file exists $spef]} {
   utl::error FLW 980 "no extraction $spef of the routed start"
 }
 read_spef $spef
+# Read once in the stage: the clock ECO after this script reads it from here
+set ::eco_spef_read 1
 
 set limit [sta::max_slew_check_limit]
 if {$limit eq "" || $limit <= 0} {
