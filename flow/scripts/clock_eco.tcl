@@ -28,16 +28,19 @@
 #      ungated buffer of the same clock. A register over the slew limit moves
 #      alone and keeps its arrival.
 #   4. For each option the tap and number of new BUFx12 stages (0 to
-#      MAX_STAGES, each stage's wire at most SEGMENT_REACH, none only within
-#      DIRECT_REACH) whose predicted arrival brings its port registers' spread
-#      round the mean. The option that leaves them nearest the mean wins.
-#      STAGE_DELAY and WIRE_DELAY were read from the placement estimate of a
-#      first trial on the clean top (about 21 ps a stage, and little for the
-#      wire of a BUFx12): see the closure records.
+#      MAX_STAGES, each stage's wire at most SEGMENT_REACH, none only on a
+#      buffer's net within DIRECT_REACH) whose predicted arrival brings its
+#      port registers' spread round the mean. The option that leaves them
+#      nearest the mean wins. STAGE_DELAY and WIRE_DELAY were read from the
+#      placement estimate of trials on the clean top (about 21 ps a stage,
+#      and little for the wire of a BUFx12): see the closure records. A
+#      register joined straight to a clock gate's output 24 um away read
+#      79 ps of slew at SS in a trial, so a gate's net always gets a stage.
 #   5. The moves are then measured: the new nets estimated from their
 #      placement, every other net from the extraction. The log gives each
-#      move's predicted and estimated change and the port registers' worst
-#      distance from the mean at each corner.
+#      move's predicted and estimated change, the port registers' worst
+#      distance from the mean at each corner, and any register clock pin
+#      still over CLOCK_SLEW_SS.
 #   6. Hold: the paths to and from the registers that moved are read before
 #      and after the moves; an end whose hold slack at FF the moves brought
 #      under HOLD_MARGIN gets HB4xp67 cells (about 55 ps each at FF and
@@ -59,7 +62,7 @@ set stage_delay 21.0
 set wire_delay 0.1
 set tap_reach 150.0
 set segment_reach 70.0
-set direct_reach 30.0
+set direct_reach 20.0
 set max_stages 4
 set clock_slew_ss 60.0
 set hold_margin 10.0
@@ -353,7 +356,8 @@ proc ce_plan {mover domain} {
     if {$distance > $tap_reach} {
       continue
     }
-    set fewest [expr {$distance <= $direct_reach ? 0 : int(ceil($distance / $segment_reach))}]
+    # No new stage only on a buffer's net: a clock gate's output drives weakly
+    set fewest [expr {$distance <= $direct_reach && [ce_is_buffer $driver] ? 0 : int(ceil($distance / $segment_reach))}]
     for {set stages $fewest} {$stages <= $max_stages} {incr stages} {
       set predicted [expr {$tap_slow + $stages * $stage_delay + $wire_delay * $distance}]
       set score [expr {abs($predicted - $wanted) + 2.0 * $stages}]
@@ -524,7 +528,8 @@ proc ce_path_view {moved_insts} {
 set view_before [ce_path_view $moved_insts]
 
 # The moves: a chain of new stages from the tap, the last beside the mover,
-# the others spread towards the tap. A stage whose place falls on a
+# the others spread towards the tap (from a gate's output, the first beside
+# the gate). A stage whose place falls on a
 # partition goes to the nearest side of it, 3 um out, in the channel or strip
 # where the route runs.
 set ce_blocks {}
@@ -563,7 +568,13 @@ dict for {mover entry} $plan {
   set net $tap_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set inst [odb::dbInst_create $block $master clkbuf_eco_${move}_$stage]
-    set share [expr {double($stage) / $stages}]
+    # From a clock gate's output the first stage stands beside the gate, so
+    # that the gate drives a short wire
+    if {[ce_is_gate [ce_driver $tap_net]]} {
+      set share [expr {$stages == 1 ? 0.0 : double($stage - 1) / ($stages - 1)}]
+    } else {
+      set share [expr {double($stage) / $stages}]
+    }
     lassign [ce_outside_blocks [expr {round($tx + $share * ($mx - $tx))}] \
       [expr {round($ty + $share * ($my - $ty))}]] x y
     $inst setLocation $x $y
@@ -612,6 +623,18 @@ foreach corner $corners {
   }
   utl::info FLW 961 [format "after the moves at %s: mean %.1f ps, port registers at most %+.1f ps from it (%s)" \
     $corner $corner_mean $worst $worst_pin]
+}
+set slow_after {}
+dict for {pin by_corner} $latency_after {
+  set slew [get_property [get_pins $pin] slew_max]
+  if {$slew > $clock_slew_ss} {
+    lappend slow_after [format "%s %.1f ps" $pin $slew]
+  }
+}
+if {$slow_after ne {}} {
+  utl::warn FLW 963 "register clock pins over $clock_slew_ss ps of slew at SS after the moves: [join $slow_after {, }]"
+} else {
+  utl::info FLW 961 "no register clock pin over $clock_slew_ss ps of slew at SS after the moves"
 }
 dict for {name entry} $shifts {
   lassign $entry shift sinks
