@@ -31,21 +31,28 @@
 #      MAX_STAGES, each stage's wire at most SEGMENT_REACH, none only on a
 #      buffer's net within DIRECT_REACH) whose predicted arrival brings its
 #      port registers' spread round the mean. The option that leaves them
-#      nearest the mean wins. STAGE_DELAY and WIRE_DELAY were read from the
-#      placement estimate of trials on the clean top (about 21 ps a stage,
-#      and little for the wire of a BUFx12): see the closure records. A
-#      register joined straight to a clock gate's output 24 um away read
-#      79 ps of slew at SS in a trial, so a gate's net always gets a stage.
+#      nearest the mean wins. STAGE_DELAY and WIRE_DELAY (21 ps a stage and
+#      0.5 ps/um) are fitted to the routed closure of the clean top
+#      (2026-12-25-release-3), where the moved registers' clock came 16 to
+#      69 ps later than the placement estimate of the new nets said; see the
+#      closure records. A register joined straight to a clock gate's output
+#      24 um away read 79 ps of slew at SS in a trial, so a gate's net always
+#      gets a stage.
 #   5. The moves are then measured: the new nets estimated from their
 #      placement, every other net from the extraction. The log gives each
 #      move's predicted and estimated change, the port registers' worst
 #      distance from the mean at each corner, and any register clock pin
 #      still over CLOCK_SLEW_SS.
 #   6. Hold: the paths to and from the registers that moved are read before
-#      and after the moves; an end whose hold slack at FF the moves brought
-#      under HOLD_MARGIN gets HB4xp67 cells (about 55 ps each at FF and
-#      138 ps at SS, as in the flow's hold ladder), only where its setup slack
-#      at SS keeps SETUP_KEEP after them.
+#      and after the moves. The slack after is the lower of the estimate's and
+#      the routed slack before plus the predicted shifts. An end that the
+#      moves brought under HOLD_MARGIN gets HB4xp67 cells (about 55 ps each
+#      at FF and 138 ps at SS, as in the flow's hold ladder), only where its
+#      setup slack at SS keeps SETUP_KEEP after them.
+# CLOCK_SLEW_SS is 70 ps at SS for sign-off's 60 ps at TT: on the clean top,
+# the three pins that sign-off found over 60 ps at TT read 85.9 to 127.7 ps
+# at SS, and two at 62.4 ps at SS were under the limit at TT. Moving those
+# two for slew, with nothing to gain, cost them 32 ps of clock and hold.
 # The tree's other sinks keep their drivers; a leaf buffer left with no load
 # goes. The nets that lose or gain a sink lose their wires and are routed
 # again by the ECO stage (eco/eco_stage.tcl), and sign-off's clock check on
@@ -59,13 +66,13 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set hold_cell HB4xp67_ASAP7_75t_R
 # ps, ps per um and um, at SS
 set stage_delay 21.0
-set wire_delay 0.1
+set wire_delay 0.5
 set tap_reach 150.0
 set segment_reach 70.0
 set direct_reach 20.0
 set max_stages 4
-set clock_slew_ss 60.0
-set hold_margin 10.0
+set clock_slew_ss 70.0
+set hold_margin 15.0
 set hold_cell_fast 55.0
 set hold_cell_slow 138.0
 set setup_keep 40.0
@@ -653,6 +660,27 @@ dict for {name entry} $shifts {
 # Hold: each end of those paths whose hold slack at FF the moves brought
 # under HOLD_MARGIN gets delay cells, where its setup slack at SS keeps
 # SETUP_KEEP after them
+# The estimate of the new nets runs fast: on the clean top's routed closure
+# (2026-12-25-release-3) the moved registers' clock came 16 to 69 ps later
+# than the estimate said, and three ends missed hold by up to 3.1 ps. So the
+# slack after the moves is also predicted from the routed one before them
+# and the moves' predicted shifts (STAGE_DELAY and WIRE_DELAY, fitted to
+# that routed result): a path from a register shifted by d to one shifted by
+# e gains (d - e) times the ratio of the corners' means at FF. The lower of
+# the two counts.
+set moved_by {}
+dict for {name entry} $shifts {
+  lassign $entry shift sinks
+  foreach sink $sinks {
+    dict set moved_by [file dirname $sink] $shift
+  }
+}
+proc ce_shift_of {pin_name} {
+  upvar #0 moved_by moved_by
+  set inst [file dirname $pin_name]
+  return [expr {[dict exists $moved_by $inst] ? [dict get $moved_by $inst] : 0.0}]
+}
+set ratio [expr {[dict get $mean fast] / [dict get $mean slow]}]
 set view_after [ce_path_view $moved_insts]
 set hold_need {}
 set setup_worst ""
@@ -660,6 +688,10 @@ dict for {key entry} $view_after {
   lassign $key side end_pin
   lassign $entry slack start_pin
   set old [expr {[dict exists $view_before $key] ? [lindex [dict get $view_before $key] 0] : 1e9}]
+  if {$side eq "min" && $old < 1e9} {
+    set predicted [expr {$old + ([ce_shift_of $start_pin] - [ce_shift_of $end_pin]) * $ratio}]
+    set slack [expr {min($slack, $predicted)}]
+  }
   if {$side eq "min"} {
     if {$slack < $hold_margin && $slack < $old - 1.0} {
       dict set hold_need $end_pin [expr {int(ceil(($hold_margin - $slack) / $hold_cell_fast))}]
