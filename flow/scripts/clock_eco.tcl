@@ -33,8 +33,8 @@
 #      port registers' spread round the mean. The option that leaves them
 #      nearest the mean wins. STAGE_DELAY and WIRE_DELAY (21 ps a stage and
 #      0.5 ps/um) are fitted to the routed closure of the clean top
-#      (2026-12-25-release-3), where the moved registers' clock came 16 to
-#      69 ps later than the placement estimate of the new nets said; see the
+#      (2026-12-25-release-3), where the moved registers' clock came 9 to
+#      67 ps later than the placement estimate of the new nets said; see the
 #      closure records. A register joined straight to a clock gate's output
 #      24 um away read 79 ps of slew at SS in a trial, so a gate's net always
 #      gets a stage.
@@ -44,9 +44,10 @@
 #      distance from the mean at each corner, and any register clock pin
 #      still over CLOCK_SLEW_SS.
 #   6. Hold: the paths to and from the registers that moved are read before
-#      and after the moves. The slack after is the lower of the estimate's and
-#      the routed slack before plus the predicted shifts. An end that the
-#      moves brought under HOLD_MARGIN gets HB4xp67 cells (about 55 ps each
+#      and after the moves, by start and end. The slack after is the lower of
+#      the estimate's and the routed slack before plus the predicted shifts.
+#      An end that the moves brought under HOLD_MARGIN, plus half the
+#      predicted change of the pair's skew, gets HB4xp67 cells (about 55 ps each
 #      at FF and 138 ps at SS, as in the flow's hold ladder), only where its
 #      setup slack at SS keeps SETUP_KEEP after them.
 # CLOCK_SLEW_SS is 70 ps at SS for sign-off's 60 ps at TT: on the clean top,
@@ -522,9 +523,10 @@ proc ce_path_view {moved_insts} {
           set end_pin [get_full_name [get_property $path endpoint]]
           set start_pin [get_full_name [get_property $path startpoint]]
           set slack [get_property $path slack]
-          set key [list $side $end_pin]
-          if {![dict exists $view $key] || $slack < [lindex [dict get $view $key] 0]} {
-            dict set view $key [list $slack $start_pin]
+          # By start and end: the moves shift each pair's two clocks
+          set key [list $side $end_pin $start_pin]
+          if {![dict exists $view $key] || $slack < [dict get $view $key]} {
+            dict set view $key $slack
           }
         }
       }
@@ -661,13 +663,20 @@ dict for {name entry} $shifts {
 # under HOLD_MARGIN gets delay cells, where its setup slack at SS keeps
 # SETUP_KEEP after them
 # The estimate of the new nets runs fast: on the clean top's routed closure
-# (2026-12-25-release-3) the moved registers' clock came 16 to 69 ps later
+# (2026-12-25-release-3) the moved registers' clock came 9 to 67 ps later
 # than the estimate said, and three ends missed hold by up to 3.1 ps. So the
 # slack after the moves is also predicted from the routed one before them
 # and the moves' predicted shifts (STAGE_DELAY and WIRE_DELAY, fitted to
 # that routed result): a path from a register shifted by d to one shifted by
 # e gains (d - e) times the ratio of the corners' means at FF. The lower of
-# the two counts.
+# the two counts. Slacks are kept by start and end: kept by end alone, the
+# second closure (2026-12-25-release-4) lost a pair whose registers both
+# moved, first_index[7] to pix_index[7]/D, behind the end's worst path from
+# a register that stayed, and it missed hold by 3.2 ps. That pair's skew
+# changed by about 70 ps at SS, and the prediction and the estimate both kept
+# it above the margin: long new chains miss their prediction by tens of ps.
+# So each pair's margin is HOLD_MARGIN plus half of its predicted change of
+# skew at FF.
 set moved_by {}
 dict for {name entry} $shifts {
   lassign $entry shift sinks
@@ -684,17 +693,21 @@ set ratio [expr {[dict get $mean fast] / [dict get $mean slow]}]
 set view_after [ce_path_view $moved_insts]
 set hold_need {}
 set setup_worst ""
-dict for {key entry} $view_after {
-  lassign $key side end_pin
-  lassign $entry slack start_pin
-  set old [expr {[dict exists $view_before $key] ? [lindex [dict get $view_before $key] 0] : 1e9}]
+dict for {key slack} $view_after {
+  lassign $key side end_pin start_pin
+  set old [expr {[dict exists $view_before $key] ? [dict get $view_before $key] : 1e9}]
   if {$side eq "min" && $old < 1e9} {
     set predicted [expr {$old + ([ce_shift_of $start_pin] - [ce_shift_of $end_pin]) * $ratio}]
     set slack [expr {min($slack, $predicted)}]
   }
   if {$side eq "min"} {
-    if {$slack < $hold_margin && $slack < $old - 1.0} {
-      dict set hold_need $end_pin [expr {int(ceil(($hold_margin - $slack) / $hold_cell_fast))}]
+    # Half the predicted change of a pair's skew is added to the margin
+    set margin [expr {$hold_margin + 0.5 * abs([ce_shift_of $start_pin] - [ce_shift_of $end_pin]) * $ratio}]
+    if {$slack < $margin && $slack < $old - 1.0} {
+      set cells [expr {int(ceil(($margin - $slack) / $hold_cell_fast))}]
+      if {![dict exists $hold_need $end_pin] || [dict get $hold_need $end_pin] < $cells} {
+        dict set hold_need $end_pin $cells
+      }
       utl::info FLW 962 [format "hold %s -> %s: %.1f ps at FF before the moves, %.1f ps after" $start_pin $end_pin $old $slack]
     }
   } elseif {$setup_worst eq "" || $slack < [lindex $setup_worst 0]} {
