@@ -4,7 +4,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-22-place-2,34ea06a,oit_bank,placement,23.0,0.0,,,,1488,10527,7123,44.4% utilization; SLVT 11.9%
 2026-12-22-place-2,34ea06a,oit_sort,placement,-3.6,-58.4,,,,6522,12748,49313,95.6 x 133.4 um at 1.4:1; setup repair after placement; SLVT 20.1%
 2026-12-22-place-2,34ea06a,oit_resolver,placement,-402.3,-3885.7,,,,1000,92153,5996,partitions by pre-tree abstracts whose clock tree path reads 625 ps; see placement-first.rst
-2026-12-22-width8,bbee68b,oit_resolver,bench,,,,,,,,,bench at SORT_WIDTH 8: 10 runs passed, tile_cycles 2083; see width-8-bench.rst
+2026-12-22-width8,bbee68b,oit_resolver,bench,,,,,,,,,"bench at SORT_WIDTH 8: 10 runs passed, tile_cycles 2083; see width-8-bench.rst"
 2026-12-23-cts-1,2abb878,oit_bank,clock tree,,,,,,,,,SRAMs on the nearest leaf; hold repair stopped at 1953 buffers (RSZ-0060); see bank-clock-tree.rst
 2026-12-23-cts-2,2abb878,oit_bank,clock tree,,,,,,,,,own SRAM clock buffers and a 10 ps hold margin; stopped at 1955 buffers (RSZ-0060); see bank-clock-tree.rst
 2026-12-23-route-1,1717bb3,oit_bank,signoff,44.0,0.0,-15.0,0,0,1627,10527,,first routed bank: SRAM buffer and net of one name; scan ports unbuffered; see bank-clock-tree.rst
@@ -13,7 +13,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-23-route-4,4aaf7fd,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,SIGNOFF PASS; IR 0.53%; skew 54 ps; power 58.1 mW
 2026-12-23-route-1,4aaf7fd,oit_sort,signoff,-16.1,-551.9,-12.6,0,0,6926,12748,52537,FAIL on slack (117 setup endpoints; one scan input hold) and 13 clock pins at 85.8 ps slew; IR 0.12%; skew 48 ps
 2026-12-23-route-1,4aaf7fd,oit_resolver,global route,-144.1,-1318.3,,0,,,,,worst paths start at scan_en timed against the ring clock (flow only; held at sign-off); detailed routing still running at landing
-2026-12-23-route-2,d0a9c87,oit_resolver,signoff (partial),-53.7,-310.8,-16.9,0,,1384,92153,,partial sign-off: setup, hold, clock slew 352 ps, port skew 114 ps, IR 6.95% VDD and 12.4% VSS fail; see first-pass.rst
+2026-12-23-route-2,d0a9c87,oit_resolver,signoff (partial),-53.7,-310.8,-16.9,0,,1384,92153,,"partial sign-off: setup, hold, clock slew 352 ps, port skew 114 ps, IR 6.95% VDD and 12.4% VSS fail; see first-pass.rst"
 2026-12-23-place-3,4aaf7fd,oit_resolver,placement,0.0,0.0,,,,,92153,,placed on the routed partitions' views (6_final variant) and in CI on the placed views (3_place variant): WNS 0 after the place repair in both; the -402 ps of 2026-12-22-place-2 came with the flow's own abstracts
 2026-12-23-signoff-1,687eb0e,oit_resolver,signoff (full),-53.7,-310.8,-16.9,0,1,1384,92153,,first full sign-off run: drc lvs equiv crossings coverage mutants pass; gatesim failed on checks armed by a random-start reset pulse (fixed in abfd7ae); one router marker on M5; levels failed on RTL edited during the run; see reports/oit_resolver-signoff-full1.txt
 2026-12-23-signoff-2,abfd7ae,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,SIGNOFF PASS again after the simulation-only RTL change (netlist identical apart from source-line attributes; stamps rewritten by hand)
@@ -22,21 +22,21 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-23-route-3,3375263,oit_resolver,route (stopped),,,,0,39,,,,second pass: region clock trees and the new grid; detailed routing left 39 markers (29 M6 shorts at partition edges) and the route ECO stopped with ORD-2018 reading its parasitics
 2026-12-23-signoff-3,5612dd3,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,SIGNOFF PASS on the bank rerouted with the current route ECO (flow extraction: hold -0.1 ps after repair; sign-off +0.28 ps)
 2026-12-23-signoff-4,5612dd3,oit_sort,signoff,0.3,0.0,-1.6,0,0,6867,12748,,sorter rebuilt with the route ECO's setup repair: setup met (+0.3 ps); hold -1.6 ps at SS on scan_in[3]; clock slew 83.4 ps on the pixel counter's 13 gated clock pins; everything else passes
-2026-12-23-grt-6,scratch,oit_resolver,global route (scratch),-52.5,-105.4,,0,,,,,lane registers placed and no critical VT swap, on the old RTL: quad_ready -87 ps and pix_valid -38 ps left (scratch variant t3; see third-pass.rst)
-2026-12-23-grt-7,b5ba102,oit_resolver,global route,-1.1,-1.1,0.3,0,,,,7218,lanes, reset copies, no critical VT swap, strap ends cut back: one endpoint (scan_out[1]) short
+2026-12-23-grt-6,scratch,oit_resolver,global route (scratch),-52.5,-105.4,,0,,,,,"lane registers placed and no critical VT swap, on the old RTL: quad_ready -87 ps and pix_valid -38 ps left (scratch variant t3; see third-pass.rst)"
+2026-12-23-grt-7,b5ba102,oit_resolver,global route,-1.1,-1.1,0.3,0,,,,7218,"lanes, reset copies, no critical VT swap, strap ends cut back: one endpoint (scan_out[1]) short"
 2026-12-23-route-5,b5ba102,oit_resolver,route (flow),-169.1,-463.0,15.3,0,0,,,,detailed route left no marker; the route ECO's slew repair used an HB1xp67 as a long-wire buffer (fixed in e451fd0)
 2026-12-23-route-6,scratch,oit_resolver,route (scratch),-28.4,,16.4,0,,,,,route ECO with its slew repair's 37 delay cells made BUFx4f (scratch variant eco2 from the third pass's global route): setup -169.1 to -28.4 ps and 114 to 62 slew misses in the flow's extraction; not signed off
 2026-12-23-signoff-5,b5ba102,oit_resolver,signoff (full),-169.1,-389.3,16.0,0,0,1367,92153,,third-pass top: drc lvs equiv crossings grid ir hold clock-slew power coverage bench gatesim mutants pass; setup slew and capacitance fail behind the route ECO's delay-cell wire buffers; port skew 69 ps; scan outputs -24 ps; levels failed (bank report older than the reset-copy RTL; sorter not signed off); see reports/oit_resolver-signoff.txt
-2026-12-23-flat-2,b5ba102,all,flat timing,-273.5,,-3.1,,,,,,third-pass netlists: 53 endpoints below zero; crossing setup -273.5 ps (delay-cell wire buffer), top ports -39.5 ps, sorter -2.3 ps, bank 3 hold -3.1 ps at FF; see flat-timing.rst
-2026-12-23-signoff-6,b5ba102,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,SIGNOFF PASS on the committed RTL (reset-copy keep fix), run with --out build/signoff/oit_bank_rerun
+2026-12-23-flat-2,b5ba102,all,flat timing,-273.5,,-3.1,,,,,,"third-pass netlists: 53 endpoints below zero; crossing setup -273.5 ps (delay-cell wire buffer), top ports -39.5 ps, sorter -2.3 ps, bank 3 hold -3.1 ps at FF; see flat-timing.rst"
+2026-12-23-signoff-6,b5ba102,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,8521,"SIGNOFF PASS on the committed RTL (reset-copy keep fix), run with --out build/signoff/oit_bank_rerun"
 2026-12-24-signoff-1,067e66e,oit_bank,signoff,50.0,0.0,0.3,0,0,1666,10527,,bank rebuilt to GDS from the committed files (the build folder was gone); SIGNOFF PASS with figures equal to the third pass's; written into the default sign-off folder; see fourth-pass.rst
 2026-12-24-cts-1,scratch,oit_resolver,cts (scratch),-67.5,,-97.2,,,,,,top on the bank's routed views and the sorter's clock-tree views (scratch variant 4_cts); port skew balancing then left no register early and 2 of 596 late past 30 ps; timing before the repair after the tree; see fourth-pass.rst
 2026-12-24-grt-1,772ab49,oit_resolver,global route (scratch),0.3,0.0,0.1,0,,,,,same scratch variant after global routing: setup +0.31 ps; 8 slew misses
-2026-12-24-route-1,772ab49,oit_resolver,route (scratch),63.2,,-25.1,0,,,,,same scratch variant after detailed routing, before the route ECO: setup +63.2 ps, hold -25.1 ps, 24 slew misses in the flow's extraction; stopped during the ECO's second routing to free the cores for the sorter
-2026-12-24-route-2,772ab49,oit_sort,route (flow),-9.7,-13.3,2.4,0,0,,,,sorter rebuilt from the tree: far clock sinks buffered (7) and the route ECO's hold aimed 5 ps past zero; the flow's extraction read -9.7 ps setup after the ECO, against -10.0 before it
+2026-12-24-route-1,772ab49,oit_resolver,route (scratch),63.2,,-25.1,0,,,,,"same scratch variant after detailed routing, before the route ECO: setup +63.2 ps, hold -25.1 ps, 24 slew misses in the flow's extraction; stopped during the ECO's second routing to free the cores for the sorter"
+2026-12-24-route-2,772ab49,oit_sort,route (flow),-9.7,-13.3,2.4,0,0,,,,"sorter rebuilt from the tree: far clock sinks buffered (7) and the route ECO's hold aimed 5 ps past zero; the flow's extraction read -9.7 ps setup after the ECO, against -10.0 before it"
 2026-12-24-signoff-2,772ab49,oit_sort,signoff,-7.2,-8.3,1.4,0,0,6914,12749,,clock slew and hold now pass; setup -7.2 ps on 2 return inputs behind the hold repair's HB4xp67 cells; all else passes; see reports/oit_sort-signoff.txt and fourth-pass.rst
-2026-12-24-grt-2,772ab49,oit_resolver,global route (flow),1.9,0.0,,0,,,,,top on the fourth-pass partitions' routed views: setup +1.87 ps and 2 slew misses after global routing; port skew balancing after the tree: 242 of 596 port registers early and 50 late past 30 ps before, none early and 45 late after (23 buffers, 43 moved up)
-2026-12-24-route-3,772ab49,oit_resolver,route (flow),28.7,,14.5,0,0,,,,detailed route to 0 markers: setup +39.1 ps, hold -8.1 ps and 10 slew misses in the flow's extraction; after the route ECO (3 slew-repair delay cells made buffers, 4069 nets routed again) setup +28.7 ps, hold +14.5 ps, 6 slew misses
+2026-12-24-grt-2,772ab49,oit_resolver,global route (flow),1.9,0.0,,0,,,,,"top on the fourth-pass partitions' routed views: setup +1.87 ps and 2 slew misses after global routing; port skew balancing after the tree: 242 of 596 port registers early and 50 late past 30 ps before, none early and 45 late after (23 buffers, 43 moved up)"
+2026-12-24-route-3,772ab49,oit_resolver,route (flow),28.7,,14.5,0,0,,,,"detailed route to 0 markers: setup +39.1 ps, hold -8.1 ps and 10 slew misses in the flow's extraction; after the route ECO (3 slew-repair delay cells made buffers, 4069 nets routed again) setup +28.7 ps, hold +14.5 ps, 6 slew misses"
 2026-12-24-signoff-3,772ab49,oit_resolver,signoff (timing only),24.9,0.0,15.0,0,,,,,"--only timing --out build/signoff/oit_resolver_timing: setup +24.9 ps, hold +15.0 ps, port skew 45.3 ps, scan outputs and capacitance pass; slew 6 pins over at SS (worst 365.8 ps); see reports/oit_resolver-signoff-timing.txt"
 2026-12-24-flat-1,772ab49,all,flat timing,-13.4,,-0.9,,,,,,fourth-pass netlists: 16 endpoints below zero (53 on the third pass); quad inputs into lanes 0 and 1 -13.4 ps at SS against the die-wide mean; sorter hold -0.9 ps and bank 3 hold -0.7 ps at FF; see flat-timing.rst
 2026-12-24-signoff-4,772ab49,oit_resolver,signoff (full),24.9,0.0,15.0,0,0,1496,92153,,"fourth-pass top: SIGNOFF OPEN, 27 checks pass (drc, lvs, ir, slack, clocks, routing, bench, gatesim, mutants among them); open only the pending rows: slew (6 pins) and levels (sorter not signed off); see reports/oit_resolver-signoff.txt"
@@ -44,9 +44,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-signoff-5,ae113e4,oit_bank,signoff (full),44.5,0.0,4.57,0,0,1770,10143,,"fifth-pass bank at its frozen outline (die 102.87 um square, 10,582 um2 against the 10,650 goal): SIGNOFF PASS, 28 checks including goals; route ECO hold ladder: 69 HB4xp67 and 1 HB2xp67, aim 8 ps, flow 4.6 ps after rerouting; see reports/oit_bank-signoff.txt"
 2026-12-24-signoff-6,ae113e4,oit_sort,signoff (full),3.4,0.0,5.35,0,0,6969,12748,,"fifth-pass sorter rebuilt from the tree with the hold ladder: setup +3.42 ps (from -7.2), hold +5.35 ps; SIGNOFF FAIL only because the pending setup row had nothing left to excuse (row removed after the run); 26 checks pass; see reports/oit_sort-signoff.txt"
 2026-12-24-ci-1,cc8956e,all,CI (make test),,,,,,,,,"clean clone, empty HOME, run at nice 19 beside the sorter route and the top: test: 5 passed, 0 failed in 57 minutes"
-2026-12-24-route-7,ae113e4,oit_resolver,final (flow),39.5,,14.5,0,,,,,"fifth-pass top to GDS on the fifth-pass views; the route ECO's slew rounds did not converge: 12 slew misses after round 1 and 18 after round 2 in the flow's extraction (49 slew-repair delay cells made buffers); not yet signed off"
+2026-12-24-route-7,ae113e4,oit_resolver,final (flow),39.5,,14.5,0,,,,,fifth-pass top to GDS on the fifth-pass views; the route ECO's slew rounds did not converge: 12 slew misses after round 1 and 18 after round 2 in the flow's extraction (49 slew-repair delay cells made buffers); not yet signed off
 2026-12-24-signoff-7,ae113e4,oit_sort,signoff (full),3.4,0.0,5.35,0,0,6969,12748,,"whole run on the fifth-pass sorter: SIGNOFF PASS, 27 checks; the figures equal 2026-12-24-signoff-6 (same database); see sixth-pass.rst"
-2026-12-24-closure-1,60ba0a3,oit_resolver,closure ECO,,,,,,,,,"strip repeaters on the fifth-pass top: stopped by the kernel's out-of-memory killer in detailed routing (18 GB) while a second top-level routing ran beside it"
+2026-12-24-closure-1,60ba0a3,oit_resolver,closure ECO,,,,,,,,,strip repeaters on the fifth-pass top: stopped by the kernel's out-of-memory killer in detailed routing (18 GB) while a second top-level routing ran beside it
 2026-12-24-closure-2,60ba0a3,oit_resolver,closure ECO (flow),39.6,0.0,14.6,0,0,,,,"47 repeaters half-way along the routes of return nets that detour through the south strip, 233 fill and decap cells moved aside; 0 routing markers; the flow's report: 0 slew misses (worst 296 ps of 320), from 18 up to 452 ps; see sixth-pass.rst"
 2026-12-24-eco1-signoff-1,60ba0a3,oit_bank,ECO 1 sign-off,44.3,0.0,4.22,0,0,1774,10143,,"A's bank with ECO 1, run without --record: every check passes but record; equivalence on the synthesized netlist of the patched tree; repeat burst 1,024 cycles"
 2026-12-24-eco-b-1,60ba0a3,oit_bank,ECO stage (B),,,,,0,,,,"ECO 2's bank script on ECO 1's routed bank: 3 cells added, none moved, 0 routing markers"
@@ -57,7 +57,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-24-flat-3,ef6bdb6,all,flat timing,4.2,0.0,0.6,,,,,,"fifth-pass bank and sorter with the closure top, each from its sign-off run: PASS, 0 endpoints below zero; worst setup in the sorter +4.2 ps (SS), worst hold bank 3 +0.6 ps and the sorter +2.9 ps (FF, func), 5 to 12 ps under their own runs"
 2026-12-24-signoff-b-2,ef6bdb6,oit_resolver,signoff (full),-26.5,-241.4,14.4,0,0,,,,"revision B's top: SIGNOFF FAIL on slack (u_bank3/sts_drop to u_regs.drop_count[0], 10 endpoints) and slew (2 pins on the strobe nets, 396 ps); clocks open under A's pending rows; frozen, equiv, bench, gatesim, lvs, drc and goals pass; see reports/oit_resolver-b-signoff.txt"
 2026-12-24-closure-3,2c40837,oit_resolver,closure ECO (flow),,,,0,0,,,,"strip repeaters as before and the first version of flow/scripts/clock_eco.tcl (two moves, uncommitted; 70634ca holds the next): 4 clock buffers, 0 routing markers, 61 minutes at 8 threads; see seventh-pass.rst"
-2026-12-24-signoff-9,2c40837,oit_resolver,signoff (timing only),35.4,0.0,-12.1,,,,,,"--only timing on 2026-12-24-closure-3: clock slew passes; the moved port registers at 507 to 512 ps against a mean of 520; first_rgba[10] (head of chain 12) 76 ps over the port skew limit; hold -12.1 ps at FF on resample_second_n[2] to first_rgba[15]/SI and -4.1 ps on north_valid[3] to ctl_resolve[3]/SI"
+2026-12-24-signoff-9,2c40837,oit_resolver,signoff (timing only),35.4,0.0,-12.1,,,,,,--only timing on 2026-12-24-closure-3: clock slew passes; the moved port registers at 507 to 512 ps against a mean of 520; first_rgba[10] (head of chain 12) 76 ps over the port skew limit; hold -12.1 ps at FF on resample_second_n[2] to first_rgba[15]/SI and -4.1 ps on north_valid[3] to ctl_resolve[3]/SI
 2026-12-24-closure-4,70634ca,oit_resolver,closure ECO (flow),35.4,0.0,13.9,0,0,,,,"strip repeaters (47) and flow/scripts/clock_eco.tcl: three clock moves (5 buffers) and 3 HB4xp67 on scan inputs, 0 routing markers, 54 minutes at 8 threads beside two other runs; see seventh-pass.rst"
 2026-12-24-signoff-10,70634ca,oit_resolver,signoff (timing only),35.4,0.0,13.9,,,,,,"--only timing on 2026-12-24-closure-4: slack, electrical and every clock item pass; port skew 39.9 ps at SS (worst u_regs.lane_error, early), clock pin slew 45.5 ps at TT; clocks failed only because the port skew pending row had nothing left under it, so signoff/pending is now empty"
 2026-12-24-signoff-11,70634ca,oit_resolver,signoff (full),35.4,0.0,13.9,0,0,1434,90965,,"seventh-pass top (closure stage with the clock ECO, 2026-12-24-closure-4), --record -j 7: SIGNOFF PASS, 29 checks including clocks, levels and goals, 68 minutes; port skew 39.9 ps, clock pin slew 45.5 ps at TT; see reports/oit_resolver-signoff.txt"
@@ -88,3 +88,12 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-25-eco2-top-signoff-2,a6a79d7,oit_resolver,ECO 2 sign-off (top on A),15.98,0.0,13.9,0,0,1447,90965,,"signoff/eco2/oit_resolver.toml (now named oit_resolver-eco2) -j 8 --record at nice 10 on 2026-12-25-eco2-top-2: SIGNOFF PASS oit_resolver-eco2, 30 checks; its 17 figures recorded under its own name in runs/signoff.csv; about 55 minutes"
 2026-12-25-clean-sort-signoff-1,4c78048,oit_sort,signoff (full),1.98,0.0,5.30,0,0,6969,12748,,"signoff/oit_sort.toml -j 5 in the clean run's clone on its sorter (flow of 2026-12-25-release-1, wires different from the working build's): SIGNOFF PASS, 28 checks, record included (within 2% of the working sorter's figures); setup +1.98 ps (working sorter +3.42 ps), hold +5.30 ps; about 50 minutes"
 2026-12-25-eco2-bank-hold-fault-1,816341d,oit_bank,ECO stage (scratch fault),,,,,0,,,,"outside the repository: ECO 2's bank stage with ECO_HOLD_WIRES = 1 and ECO_HOLD_FAULT = 1 (every copied point moved by one database unit): 0 routing markers, then FLW-0986 'sts_drop: the copied wire has 6 shapes against 7 routed, or they differ' and the stage failed, as it must"
+2026-12-25-clock-trial-1,5b91c1d,oit_resolver,closure clock ECO (scratch),,,,,,,,,"outside the repository, an uncommitted first version of the database-driven flow/scripts/clock_eco.tcl on the clean top's 6_final with its extraction: climbed to clkbuf_region_east (701 registers), offered ring clock buffers as taps, and crashed the timer (Signal 11 in sta::Properties::getProperty(PathEnd*), paths freed by the next find_timing_paths); each fixed before trial 2"
+2026-12-25-clock-trial-2,5b91c1d,oit_resolver,closure clock ECO (scratch),,,,,,,,,"outside the repository, uncommitted version: DPL-0036, six middle chain stages placed on partitions on the straight line from their taps; stages on a partition now go 3 um out from its nearest side"
+2026-12-25-clock-trial-3,5b91c1d,oit_resolver,closure clock ECO (scratch),,,,,,,,,"outside the repository, uncommitted version with 28 ps a stage and 0.5 ps/um: the moves overshot in the estimate (second gate -100 ps for -34 predicted, first gate -172 for -90) and scan hold fell to -51.7 ps at FF on ctl_resolve[3]/SI; the hold step now reads the timer before and after the moves"
+2026-12-25-clock-trial-4,5b91c1d,oit_resolver,closure clock ECO (scratch),,,,,,,,,"outside the repository, uncommitted version with 27 ps a stage and 0.1 ps/um: 3-stage chains estimated -77 ps for -61 predicted; fitted to 21 ps a stage"
+2026-12-25-clock-trial-5,e77ec3e,oit_resolver,closure clock ECO (scratch),,,,,,,,,"outside the repository: 9 moves, predictions within 7 ps of the estimate; late port registers within 10 ps of the mean at SS; first_rgba[2] joined straight to its gate's output 24 um away read 79.2 ps of clock slew at SS"
+2026-12-25-clock-trial-6,7efe4ed,oit_resolver,closure clock ECO (scratch),,,,,,,,,"outside the repository: 9 moves, 18 clock buffers and 3 scan hold cells; in the estimate the 45 late port registers at -1.1 to +40.4 ps from the mean at SS (were +55.9 to +102.2), farthest port register -42.6 ps at SS (not moved) and -33.7 ps at FF, no register clock pin over 60 ps at SS (was 127.7)"
+2026-12-25-release-3,7efe4ed,all,clean make signoff (stopped),56.96,0.0,-3.05,0,0,1455.4,90965,,"clone of 2026-12-25-release-1 (build folder empty then) pulled to 7efe4ed, make signoff SIGNOFF_JOBS=4 from 17:15 UTC, stages with unchanged inputs kept by their stamps: bank SIGNOFF PASS (setup +44.54 ps, hold +4.57 ps), sorter SIGNOFF PASS (+1.98 ps, +5.30 ps), ECO 1, ECO 2 and B bank stages 0 markers, four-state, scan-shift, targets-final and clock-report pass; top closure: 46 strip repeaters, 9 clock moves (18 buffers) and 3 scan hold cells, route 0 markers; top sign-off SIGNOFF FAIL, 28 passed: clocks and electrical pass, slack fails on hold at FF (-3.05 ps, 3 of 4933 endpoints: g_near[3].entry[39]/D and [35]/D, overflow_clear[2]/SI), record fails (setup +56.96 ps against +35.36 recorded); stopped at 19:20 after the top's verdict, with B's bank stage let run to its end"
+2026-12-25-clock-trial-7,54de712,oit_resolver,closure clock ECO (scratch),,,,,,,,,"outside the repository, on the clean top's 6_final with the hold step by start and end and the margin grown by half each pair's predicted skew change: 7 moves as in 2026-12-25-release-4, and delay cells on pix_index[7]/D (the miss of release-4), second_valid/SI, overflow_clear[3]/SI, ctl_resolve[3]/SI and sort_data[1]/SI (two); 40 output ports of the pixel stage flagged (FLW-0963), where the ECO puts no cell; not routed"
+2026-12-25-release-4,a3f9537,oit_resolver,closure stage and sign-off (clean clone),52.02,0.0,-3.16,0,0,1455.7,90965,,"in the clean clone at a3f9537: make top-closure (the first try crashed in the timer, ORD-2018 in the arrival search at 8 threads; the same stage then ran through): 46 strip repeaters, 7 clock moves (19 buffers, among them the first gate's whole branch from 147 um with 4 stages) and 4 HB4xp67 on three scan inputs, route 0 markers; scan-shift, targets-final and clock-report pass; signoff run -j 8 --record: SIGNOFF FAIL, 28 passed, only slack failed: hold -3.16 ps at FF on 1 of 4933 endpoints (first_index[7] to pix_index[7]/D, both registers moved); port skew 42.2 ps (limit 50), clock pin slew 45.6 ps at TT, IR 1.89%; its record rows were not committed; about 55 minutes"
