@@ -175,7 +175,8 @@ Register                            before       estimate      routed        mov
 =================================== ============ ============= ============= ==============
 
 So the routed clock of every move came 9 to 67 ps later than the placement estimate of its
-new nets said, 0.2 to 0.75 ps per um of new clock wire. The moved registers then captured
+new nets said, 0.2 to 0.75 ps per um of new clock wire. (Commit a3f9537's message gives
+16 to 69 ps, from a first reading; the table's figures are the ones to use.) The moved registers then captured
 later, and the three hold ends (two quad input registers' D pins and ``overflow_clear[2]``'s
 scan input) lost their margin. The two quad registers need not have moved at all: at 62.4
 ps of slew at SS they were under sign-off's 60 ps at TT. Port skew still passed, because the
