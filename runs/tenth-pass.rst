@@ -74,7 +74,9 @@ and wrote no database. The scripts' versions are those of the commits named in
   (``u_tile_seq.ctl_resolve[3]/SI``), because the hold step used the predicted shifts.
   The hold step now reads the timer before and after the moves instead.
 
-- **Trials 4 and 5** fitted the model to the estimate: about 21 ps a stage and 0.1 ps/um
+- **Trials 4 and 5** (trial 5 is the script of commit e77ec3e, whose message says the late
+  port registers land within 5 ps of the mean: that is the script's prediction; the
+  estimate put them within 10 ps) fitted the model to the estimate: about 21 ps a stage and 0.1 ps/um
   (a BUFx12 drives 60 to 70 um of wire with little delay in the estimate). Trial 5's
   predictions came within 7 ps of the estimates for every move. It joined
   ``first_rgba[2]`` straight to its clock gate's output net, 24 um away, and that pin read
