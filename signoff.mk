@@ -25,8 +25,11 @@ so-$(1): $(2)
 endef
 
 # A sign-off run, with its log beside its folder; it passes on the verdict SIGNOFF PASS alone,
-# since signoff exits 0 on OPEN and PARTIAL too. $(1) configuration, $(2) folder, $(3) cores
-so_verdict = mkdir -p $(dir $(2)) && signoff run $(1) --out $(2) -j $(3) > $(2).log 2>&1; grep '^SIGNOFF ' $(2).log | tail -n 1 | tee /dev/stderr | grep -q '^SIGNOFF PASS'
+# since signoff exits 0 on OPEN and PARTIAL too. $(1) configuration, $(2) folder, $(3) cores.
+# SIGNOFF_RECORD=--record writes each run's figures into runs/signoff.csv, for a release run
+# from a clean checkout whose figures are to be committed (only those of runs that passed).
+SIGNOFF_RECORD ?=
+so_verdict = mkdir -p $(dir $(2)) && signoff run $(1) --out $(2) -j $(3) $(SIGNOFF_RECORD) > $(2).log 2>&1; grep '^SIGNOFF ' $(2).log | tail -n 1 | tee /dev/stderr | grep -q '^SIGNOFF PASS'
 
 # Revision A: the three levels, then the project's own checks. The top's check 'levels' reads
 # the partitions' runs, so the top's run comes after theirs.
