@@ -45,8 +45,8 @@
 #      still over CLOCK_SLEW_SS.
 #   6. Hold: the paths to and from the registers that moved are read before
 #      and after the moves, by start and end. The slack after is the lower of
-#      the estimate's and the routed slack before plus the predicted shifts.
-#      An end that the moves brought under HOLD_MARGIN, plus half the
+#      the estimate's and the routed slack before plus the predicted shifts at
+#      FF. An end that the moves brought under HOLD_MARGIN, plus the
 #      predicted change of the pair's skew, gets HB4xp67 cells (about 55 ps each
 #      at FF and 138 ps at SS, as in the flow's hold ladder), only where its
 #      setup slack at SS keeps SETUP_KEEP after them.
@@ -68,6 +68,8 @@ set hold_cell HB4xp67_ASAP7_75t_R
 # ps, ps per um and um, at SS
 set stage_delay 21.0
 set wire_delay 0.5
+# A new chain's delay at FF against its delay at SS
+set chain_fast 0.53
 set tap_reach 150.0
 set segment_reach 70.0
 set direct_reach 20.0
@@ -326,11 +328,12 @@ foreach net [$block getNets] {
 proc ce_plan {mover domain} {
   upvar #0 units units block block latency latency port_registers port_registers mean mean \
     ungated_taps ungated_taps stage_delay stage_delay wire_delay wire_delay tap_reach tap_reach \
-    segment_reach segment_reach direct_reach direct_reach max_stages max_stages
+    segment_reach segment_reach direct_reach direct_reach max_stages max_stages chain_fast chain_fast
   set is_pin [expr {[catch {$mover getInst}] == 0}]
   set mover_inst [expr {$is_pin ? [$mover getInst] : $mover}]
   set mover_in [expr {$is_pin ? $mover : [ce_in $mover]}]
   set in_slow [get_property [get_pins [ce_pin_name $mover_in]] arrival_max_rise]
+  set in_fast [get_property [get_pins [ce_pin_name $mover_in]] arrival_min_rise]
   set sinks [ce_sinks $mover]
   set offsets {}
   foreach sink $sinks {
@@ -379,6 +382,8 @@ proc ce_plan {mover domain} {
   }
   lassign $best score net stages predicted distance tap_slow
   set shift [expr {$predicted - $in_slow}]
+  set tap_fast [get_property [get_pins [ce_pin_name [ce_out [ce_driver $net]]]] arrival_min_rise]
+  set shift_fast [expr {$tap_fast + $chain_fast * ($predicted - $tap_slow) - $in_fast}]
   if {$offsets eq {}} {
     set residual [expr {abs($shift)}]
   } else {
@@ -387,7 +392,7 @@ proc ce_plan {mover domain} {
       set residual [expr {max($residual, abs($predicted + $offset - [dict get $mean slow]))}]
     }
   }
-  return [list $residual $net $stages $predicted $distance $tap_slow $shift $in_slow $wanted [llength $sinks] [llength $offsets]]
+  return [list $residual $net $stages $predicted $distance $tap_slow $shift $in_slow $wanted [llength $sinks] [llength $offsets] $shift_fast]
 }
 
 # Movers: for each flagged register, the options are the register alone and
@@ -477,7 +482,7 @@ set plan {}
 set shifts {}
 dict for {mover entry} $movers {
   lassign $entry option result
-  lassign $result residual tap_net stages predicted distance tap_slow shift in_slow wanted count ports
+  lassign $result residual tap_net stages predicted distance tap_slow shift in_slow wanted count ports shift_fast
   set is_pin [expr {[catch {$mover getInst}] == 0}]
   set mover_in [expr {$is_pin ? $mover : [ce_in $mover]}]
   set mover_name [expr {$is_pin ? [ce_pin_name $mover] : [$mover getName]}]
@@ -489,10 +494,10 @@ dict for {mover entry} $movers {
   }
   set sinks [ce_sinks $mover]
   dict set plan $mover [list $mover_in $mover_name $tap_net $stages $shift $sinks]
-  dict set shifts $mover_name [list $shift $sinks]
-  utl::info FLW 959 [format "move %d: %s (%d registers, %d on ports) at %.1f ps, wanted %.1f ps: from %s (%.1f ps, %.1f um) with %d stage(s), predicted %.1f ps (%+.1f ps), port registers then at most %.1f ps from the mean" \
+  dict set shifts $mover_name [list $shift $sinks $shift_fast]
+  utl::info FLW 959 [format "move %d: %s (%d registers, %d on ports) at %.1f ps, wanted %.1f ps: from %s (%.1f ps, %.1f um) with %d stage(s), predicted %.1f ps (%+.1f ps, %+.1f ps at FF), port registers then at most %.1f ps from the mean" \
     [expr {[dict size $plan] - 1}] $mover_name $count $ports $in_slow $wanted \
-    [$tap_net getName] $tap_slow $distance $stages $predicted $shift $residual]
+    [$tap_net getName] $tap_slow $distance $stages $predicted $shift $shift_fast $residual]
 }
 
 # Paths to and from the registers that move, read on the routed top's
@@ -500,7 +505,7 @@ dict for {mover entry} $movers {
 # hold slack at FF and setup slack at SS of those paths
 set moved_insts {}
 dict for {name entry} $shifts {
-  lassign $entry shift sinks
+  lassign $entry shift sinks shift_fast
   foreach sink $sinks {
     if {[dict exists $latency $sink]} {
       dict set moved_insts [file dirname $sink] 1
@@ -667,21 +672,26 @@ dict for {name entry} $shifts {
 # than the estimate said, and three ends missed hold by up to 3.1 ps. So the
 # slack after the moves is also predicted from the routed one before them
 # and the moves' predicted shifts (STAGE_DELAY and WIRE_DELAY, fitted to
-# that routed result): a path from a register shifted by d to one shifted by
-# e gains (d - e) times the ratio of the corners' means at FF. The lower of
-# the two counts. Slacks are kept by start and end: kept by end alone, the
-# second closure (2026-12-25-release-4) lost a pair whose registers both
-# moved, first_index[7] to pix_index[7]/D, behind the end's worst path from
-# a register that stayed, and it missed hold by 3.2 ps. That pair's skew
-# changed by about 70 ps at SS, and the prediction and the estimate both kept
-# it above the margin: long new chains miss their prediction by tens of ps.
-# So each pair's margin is HOLD_MARGIN plus half of its predicted change of
-# skew at FF.
+# that routed result): a path from a register shifted by d at FF to one
+# shifted by e gains d - e. The lower of the two counts. Slacks are kept by
+# start and end: kept by end alone, the second closure
+# (2026-12-25-release-4) lost a pair whose registers both moved,
+# first_index[7] to pix_index[7]/D, behind the end's worst path from a
+# register that stayed, and it missed hold by 3.2 ps.
+# A move's shift at FF is its own: the tap's arrival and the mover's input at
+# FF, and the new chain at CHAIN_FAST of its delay at SS (0.45 to 0.59 on
+# release-4's seven chains). For the first gate this gives -87 ps, where the
+# SS shift scaled by the ratio of the corners' means gave -72 ps and
+# release-4's sign-off read -109 ps (less the 9 ps by which its FF arrivals
+# stand above the flow's for every register). The second gate stays at
+# -29 ps predicted, against -15 ps read. That pair's skew thus changed by
+# 94 ps at FF against 58 predicted, so each pair's margin is HOLD_MARGIN plus
+# its whole predicted change of skew at FF.
 set moved_by {}
 dict for {name entry} $shifts {
-  lassign $entry shift sinks
+  lassign $entry shift sinks shift_fast
   foreach sink $sinks {
-    dict set moved_by [file dirname $sink] $shift
+    dict set moved_by [file dirname $sink] $shift_fast
   }
 }
 proc ce_shift_of {pin_name} {
@@ -689,7 +699,6 @@ proc ce_shift_of {pin_name} {
   set inst [file dirname $pin_name]
   return [expr {[dict exists $moved_by $inst] ? [dict get $moved_by $inst] : 0.0}]
 }
-set ratio [expr {[dict get $mean fast] / [dict get $mean slow]}]
 set view_after [ce_path_view $moved_insts]
 set hold_need {}
 set setup_worst ""
@@ -697,12 +706,12 @@ dict for {key slack} $view_after {
   lassign $key side end_pin start_pin
   set old [expr {[dict exists $view_before $key] ? [dict get $view_before $key] : 1e9}]
   if {$side eq "min" && $old < 1e9} {
-    set predicted [expr {$old + ([ce_shift_of $start_pin] - [ce_shift_of $end_pin]) * $ratio}]
+    set predicted [expr {$old + [ce_shift_of $start_pin] - [ce_shift_of $end_pin]}]
     set slack [expr {min($slack, $predicted)}]
   }
   if {$side eq "min"} {
-    # Half the predicted change of a pair's skew is added to the margin
-    set margin [expr {$hold_margin + 0.5 * abs([ce_shift_of $start_pin] - [ce_shift_of $end_pin]) * $ratio}]
+    # The predicted change of a pair's skew is added to the margin
+    set margin [expr {$hold_margin + abs([ce_shift_of $start_pin] - [ce_shift_of $end_pin])}]
     if {$slack < $margin && $slack < $old - 1.0} {
       set cells [expr {int(ceil(($margin - $slack) / $hold_cell_fast))}]
       if {![dict exists $hold_need $end_pin] || [dict get $hold_need $end_pin] < $cells} {
