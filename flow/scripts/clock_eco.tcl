@@ -92,10 +92,18 @@ foreach cell [list $clock_buffer $hold_cell] {
 set master [[ord::get_db] findMaster $clock_buffer]
 set hold_master [[ord::get_db] findMaster $hold_cell]
 
-# The timing view: the flow's constraints after the tree and the routed
-# top's extraction (read once in the stage)
+# The timing view: the routed top's own constraints, as the stage loaded
+# them, and its extraction (read once in the stage)
+# Sourcing the flow's SDC again would replace input delays that have a
+# reference pin, and OpenSTA keeps a dangling pointer to each one it
+# replaces. The arrival search then stopped on it in two of three clean
+# closures (ORD-2018), whenever the register nearest the mean was another
+# than at the route step. Only the sign-off's arrival procedures are read.
+if {[llength [all_clocks]] == 0} {
+  utl::error FLW 949 "no clocks in the session: the clock ECO runs on the routed top with its constraints loaded"
+}
 set ::clock_tree_built 1
-source $::env(OIT_SDC)
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 if {![info exists ::eco_spef_read]} {
   set spef $::env(RESULTS_DIR)/6_final.spef
