@@ -91,6 +91,13 @@ top-closure: top-final
 	  echo $$new > $(call stamps,oit_resolver)/closure; \
 	fi
 
+# Picture of the closed top: the routing image of the closure's final report, made small
+.PHONY: top-closure-image
+top-closure-image: top-closure
+	convert build/flow/oit_resolver/reports/asap7/oit_resolver/closure/final_routing.webp.png \
+	  -resize 800x -colors 64 -strip $(BUILD)/oit_resolver/oit_resolver_closure.png
+	@ls -l $(BUILD)/oit_resolver/oit_resolver_closure.png
+
 # Partition views for the top: the LEF abstract and a Liberty model a corner,
 # each corner written in a session of its own
 top-synth: bank-views-$(PARTITION_VIEWS) sort-views-$(PARTITION_VIEWS)

@@ -97,3 +97,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-25-release-3,7efe4ed,all,clean make signoff (stopped),56.96,0.0,-3.05,0,0,1455.4,90965,,"clone of 2026-12-25-release-1 (build folder empty then) pulled to 7efe4ed, make signoff SIGNOFF_JOBS=4 from 17:15 UTC, stages with unchanged inputs kept by their stamps: bank SIGNOFF PASS (setup +44.54 ps, hold +4.57 ps), sorter SIGNOFF PASS (+1.98 ps, +5.30 ps), ECO 1, ECO 2 and B bank stages 0 markers, four-state, scan-shift, targets-final and clock-report pass; top closure: 46 strip repeaters, 9 clock moves (18 buffers) and 3 scan hold cells, route 0 markers; top sign-off SIGNOFF FAIL, 28 passed: clocks and electrical pass, slack fails on hold at FF (-3.05 ps, 3 of 4933 endpoints: g_near[3].entry[39]/D and [35]/D, overflow_clear[2]/SI), record fails (setup +56.96 ps against +35.36 recorded); stopped at 19:20 after the top's verdict, with B's bank stage let run to its end"
 2026-12-25-clock-trial-7,54de712,oit_resolver,closure clock ECO (scratch),,,,,,,,,"outside the repository, on the clean top's 6_final with the hold step by start and end and the margin grown by half each pair's predicted skew change: 7 moves as in 2026-12-25-release-4, and delay cells on pix_index[7]/D (the miss of release-4), second_valid/SI, overflow_clear[3]/SI, ctl_resolve[3]/SI and sort_data[1]/SI (two); 40 output ports of the pixel stage flagged (FLW-0963), where the ECO puts no cell; not routed"
 2026-12-25-release-4,a3f9537,oit_resolver,closure stage and sign-off (clean clone),52.02,0.0,-3.16,0,0,1455.7,90965,,"in the clean clone at a3f9537: make top-closure (the first try crashed in the timer, ORD-2018 in the arrival search at 8 threads; the same stage then ran through): 46 strip repeaters, 7 clock moves (19 buffers, among them the first gate's whole branch from 147 um with 4 stages) and 4 HB4xp67 on three scan inputs, route 0 markers; scan-shift, targets-final and clock-report pass; signoff run -j 8 --record: SIGNOFF FAIL, 28 passed, only slack failed: hold -3.16 ps at FF on 1 of 4933 endpoints (first_index[7] to pix_index[7]/D, both registers moved); port skew 42.2 ps (limit 50), clock pin slew 45.6 ps at TT, IR 1.89%; its record rows were not committed; about 55 minutes"
+2026-12-25-release-5,672c197,all,clean make signoff (stopped),,,,,,,,,"clone pulled to 672c197, make signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record from 21:49 UTC: ECO 2's bank stage and the eco-count fault check passed; the top's closure stopped at 22:00 in the clock ECO's first timing update (ORD-2018, 'Pin is not ITerm or BTerm or modITerm', in ArrivalVisitor::enqueueRefPinInputDelays at 8 threads), right after the 46 strip repeaters; the rest was stopped at 22:13 for the clock ECO change of 9b4466c and the crash's fix of f3fcffa"
+2026-12-25-clock-trial-8,9b4466c,oit_resolver,closure clock ECO (scratch),,,,,,,,,"outside the repository, on the clean top's 6_final, with each move's own shift at FF and the whole predicted skew change as margin: the same 7 moves as release-4; the first gate's branch predicted -87.1 ps at FF (-72 ps by the ratio of means; release-4's sign-off read -109 ps less its 9 ps offset), the second gate's -28.8 ps (read -15 ps); 23 HB4xp67 on 21 ends (16 of them first_* to pix_* D pins, which release-4 left at -3.2 to +7.3 ps and the ratio model did not flag), setup after them at least 618.8 ps at SS; not routed"
+2026-12-25-clock-trial-9,f3fcffa,oit_resolver,closure clock ECO (scratch),,,,,,,,,"as clock-trial-8 with the routed top's loaded constraints kept (the SDC no longer sourced again): no error; the same 7 moves and 21 ends; the worst setup across the moves, scan_in[12] to first_rgba[2]/SI, reads 44.4 ps at SS after them (33.9 ps with the SDC sourced again, whose reference register differed); not routed"

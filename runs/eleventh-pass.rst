@@ -1,0 +1,75 @@
+Eleventh pass: the closure's timer crash, and the clock ECO's shifts at FF
+=========================================================================
+
+The tenth pass left the clean top one hold end short (-3.16 ps at FF, 2026-12-25-release-4)
+with an untried change to the clock ECO's hold step, and a timer crash in the closure stage
+whose cause was not found. This pass found the crash's cause, made the hold step predict
+each move's shift at FF on its own, and ran ``make signoff`` again in the clean clone with
+the figures recorded. Figures name their run in ``runs/runs.csv``. No design file, no flow
+stage before the closure, no constraint and no locked limit changed.
+
+The crash in the closure
+------------------------
+
+The first closure of this pass (2026-12-25-release-5, commit 672c197) stopped as the first
+try of release-4 had, in the clock ECO's first timing update after the 46 strip
+repeaters::
+
+    [INFO FLW-0989] 46 repeaters added, 92 nets to route, 261 fill and decap cells removed ...
+    [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+    10# sta::dbNetwork::vertexId(sta::Pin const*) const
+    12# sta::ArrivalVisitor::enqueueRefPinInputDelays(sta::Pin const*, sta::Sdc const*)
+
+That makes two crashes in three clean closures. The stage loads the routed top with its
+own constraints (``6_final.sdc``), whose input delays name a reference register
+(``resample_first_n`` for the core clock, chosen at the route step as the register nearest
+the mean arrival). The clock ECO then sourced the flow's SDC again. That SDC asks for the
+register nearest the mean once more, and on the extracted top it can be another one. A
+``set_input_delay`` without ``-add_delay`` then replaces the old delay. OpenSTA deletes the
+old delay object but leaves it in its index by reference pin. The arrival search later
+visits the old reference register, follows that index to the freed object, and stops, or
+reads whatever the memory holds by then. The sign-off's SDC helpers carry a guard for this
+case, but it only knows the delays set after it was loaded, and ``6_final.sdc`` is plain
+``write_sdc`` output.
+
+Commit f3fcffa keeps the constraints that the stage loaded, and reads only the sign-off's
+arrival procedures (``mean_clock_arrival`` and the latencies), which the clock ECO uses.
+A dry run on the clean top with it (2026-12-25-clock-trial-9) made the same moves and the
+same hold cells as the run before it. The worst setup across the moves, ``scan_in[12]``
+to ``first_rgba[2]/SI``, reads 44.4 ps after them in place of 33.9 ps, since its
+reference register is now the route step's.
+
+Shifts at FF
+------------
+
+Release-4's one miss, ``first_index[7]`` to ``pix_index[7]/D``, is a path from the first
+clock gate's branch into the second's. Both branches moved. The hold step had scaled each
+move's shift at SS by the ratio of the corners' mean latencies (0.61). Release-4's own
+sign-off timing (``sta.tsv``) gives the real shifts, against the clean top before closure:
+
+============================ ========== ========== ========== ========== =============
+Mover                        SS moved   FF moved   FF by the  FF, own    chain
+                                                   ratio      model      (stages, um)
+============================ ========== ========== ========== ========== =============
+first gate (42 registers)    -136.9 ps  -108.8 ps  -72.4 ps   -87.1 ps   4, 147
+second gate (42 registers)   -35.5 ps   -15.2 ps   -29.3 ps   -28.8 ps   2, 134
+``resample_second_n[2]``     -52.1 ps   -33.7 ps   -31.9 ps   -31.6 ps   3, 135
+``second_valid``             -58.4 ps   -37.7 ps   -27.9 ps   -28.1 ps   3, 147
+============================ ========== ========== ========== ========== =============
+
+The FF column is the sign-off's FF arrival less the 9 ps by which it stands above the
+flow's for the median register; the SS offset is 0.5 ps. The second gate moved 36 ps at SS
+and only 15 ps at FF: the old path and the new chain differ in make-up (a gate and leaf
+buffers against BUFx12 stages and long wire), so one ratio can't serve every move.
+
+Commit 9b4466c predicts each move's shift at FF from its own parts: the tap's and the
+mover's arrivals at FF, and the new chain at 0.53 of its predicted delay at SS (0.45 to
+0.59 on release-4's seven chains). That brings the first gate to -87.1 ps, still 22 ps
+short, and leaves the second gate where it was. The pair's skew changed by 94 ps at FF
+against 58 ps predicted, so the margin of each pair is now 15 ps plus its whole predicted
+change of skew at FF (half of it in 54de712). In a dry run on the clean top
+(2026-12-25-clock-trial-8) this puts one HB4xp67 before 16 D pins of the pixel stage,
+among them ``pix_index[7]`` and the four ``pix_rgba`` ends that release-4 left at
++2.7 to +7.3 ps. Their setup slack at SS is at least 647 ps before the cell, which takes
+about 138 ps of it. With the scan inputs, that is
+23 delay cells on 21 ends.
