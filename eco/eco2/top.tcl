@@ -308,11 +308,15 @@ foreach inst $count_registers {
 set count_point [list [expr {$x / [llength $count_registers]}] [expr {$y / [llength $count_registers]}]]
 
 # request_seen is the synchronizer stage that the acknowledge toggle samples
+# The routed top may have hold cells between the two: the clean top has an HB4xp67 there.
 set acknowledge [find_register u_bridge_core.acknowledge_toggle]
 set request_seen {}
 foreach iterm [[[driver_of [pin_net $acknowledge D]] getInst] getITerms] {
   if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
     set source [driver_of [$iterm getNet]]
+    while {$source != "NULL" && [is_buffer [$source getInst]]} {
+      set source [driver_of [pin_net [$source getInst] A]]
+    }
     if {$source != "NULL" && [string first u_bridge_core.u_request_sync. [[$source getInst] getName]] == 0} {
       lappend request_seen [$source getInst]
     }
