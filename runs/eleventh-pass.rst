@@ -73,3 +73,39 @@ among them ``pix_index[7]`` and the four ``pix_rgba`` ends that release-4 left a
 +2.7 to +7.3 ps. Their setup slack at SS is at least 647 ps before the cell, which takes
 about 138 ps of it. With the scan inputs, that is
 23 delay cells on 21 ends.
+
+The clean run (commit f3fcffa)
+------------------------------
+
+``make signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record`` ran in the clean clone from 22:14
+UTC (2026-12-25-release-6). Its build folder started empty in 2026-12-25-release-1, and
+the stages whose inputs were unchanged were kept by their content stamps: every flow stage
+of A up to the top's final stage, which this pass did not touch. The closure, the ECO
+stages and every sign-off run ran again.
+
+The closure made the moves of the dry runs: 46 strip repeaters, then 7 clock moves with
+19 clock buffers, and 23 HB4xp67 on 21 ends. It routed with 0 markers in 54 minutes.
+Its sign-off passed::
+
+    PASS  slack        39 of 39 items passed, 54 s
+    PASS  clocks       16 of 16 items passed, 690 s
+    PASS  drc          3 of 3 items passed, 2935 s
+    SIGNOFF PASS oit_resolver: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ==================== ==================== ====================
+Clean top                        before closure       release-4 closure    release-6 closure
+================================ ==================== ==================== ====================
+port skew at SS (at most 50 ps)  102.2 ps             42.2 ps              42.2 ps
+clock pin slew at TT (60 ps)     125.2 ps             45.6 ps              45.6 ps
+setup at SS                      +51.99 ps            +52.02 ps            +52.02 ps
+hold at FF                       +14.41 ps            -3.16 ps (1 end)     +13.42 ps
+``first_index[7]`` to            +95.1 ps             -3.16 ps             +48.4 ps
+``pix_index[7]/D`` at FF
+``first_rgba[21]`` to            +102.2 ps            +2.70 ps             +48.1 ps
+``pix_rgba[21]/D`` at FF
+verdict                          (timing only)        FAIL: slack          PASS
+================================ ==================== ==================== ====================
+
+The two pairs' figures before closure are the flow's, from the clock ECO's log; the others
+are sign-off's. The worst hold end is now a quad input register, ``quad_rgba[2]`` to
+``skid_entry[0][2]/D`` at +13.4 ps, which no move touches (+14.4 ps before closure).

@@ -63,19 +63,19 @@ oit_bank-eco2,timed_endpoints,13126
 oit_bank-eco2,wire_length_um,69759
 oit_resolver,bench_append_cycles,1024
 oit_resolver,bench_tile_cycles,4143
-oit_resolver,cell_area_um2,1433.53
+oit_resolver,cell_area_um2,1457.65
 oit_resolver,core_area_um2,90965.2
 oit_resolver,die_area_um2,92587.6
 oit_resolver,excepted_endpoints,224
 oit_resolver,exceptions,16
-oit_resolver,hold_slack_ns,0.013905
+oit_resolver,hold_slack_ns,0.013418
 oit_resolver,max_delays_ns,11
 oit_resolver,period_ns,1
-oit_resolver,power_mw,242.836
-oit_resolver,setup_slack_ns,0.035363
+oit_resolver,power_mw,243.022
+oit_resolver,setup_slack_ns,0.052016
 oit_resolver,synth_cells,4519
 oit_resolver,timed_endpoints,10098
-oit_resolver,wire_length_um,268592
+oit_resolver,wire_length_um,270436
 oit_resolver-b,bench_append_cycles,1024
 oit_resolver-b,bench_append_repeat_cycles,1024
 oit_resolver-b,bench_drop_count_layers,4095
@@ -118,10 +118,10 @@ oit_sort,core_area_um2,12748.5
 oit_sort,die_area_um2,13247.7
 oit_sort,excepted_endpoints,0
 oit_sort,exceptions,4
-oit_sort,hold_slack_ns,0.005348
+oit_sort,hold_slack_ns,0.005297
 oit_sort,period_ns,1
-oit_sort,power_mw,7.30405
-oit_sort,setup_slack_ns,0.00342
+oit_sort,power_mw,7.30443
+oit_sort,setup_slack_ns,0.00198
 oit_sort,synth_cells,46118
 oit_sort,timed_endpoints,24740
-oit_sort,wire_length_um,270422
+oit_sort,wire_length_um,270456
