@@ -109,3 +109,55 @@ verdict                          (timing only)        FAIL: slack          PASS
 The two pairs' figures before closure are the flow's, from the clock ECO's log; the others
 are sign-off's. The worst hold end is now a quad input register, ``quad_rgba[2]`` to
 ``skid_entry[0][2]/D`` at +13.4 ps, which no move touches (+14.4 ps before closure).
+
+A's own checks passed in the same run: scan shift (14 chains), four-state reset, flat
+timing (no endpoint below zero; the least margins are hold +2.7 ps on the quad inputs, where
+flat timing counts the budget from the mean of every register on the die, and setup
++7.8 ps in the sorter), the routed targets, the clock report, the IR sum (at most 2.56%,
+bank 3's supply) and A's hand-off views. The three levels' figures were written to
+``runs/signoff.csv`` and committed, so the record check now compares with the clean build.
+
+B's top on the clean closure
+----------------------------
+
+In the same run, ECO 1's, ECO 2's and B's bank stages routed with 0 markers, and B's bank
+passed its sign-off. B's top stage stopped at once::
+
+    [ERROR FLW-0999] 0 synchronizer stages feed u_bridge_core.acknowledge_toggle$_SDFF_PP0_
+
+ECO 2's top script takes the request synchronizer's second stage from the inputs of the
+gate that drives the acknowledge toggle. On the clean top the flow's hold repair had put
+an HB4xp67 (``hold5117``) on that input, so the gate's input came from the delay cell. The
+working build's top had none there, which is why the script had passed before. Commit
+792e67d follows the trace back through buffers and delay cells.
+
+B's top stage then ran again in the clone at 792e67d (2026-12-26-release-6b): 104 cells
+added as before (14 scan flops on chain 12, 9 repeaters, one tap buffer), 0 routing
+markers in 46 minutes. The steps after it ran with the steps that they need marked as
+built, and with ``--record``:
+
+======================================== ========== ================================================
+Step                                     Result     Figures
+======================================== ========== ================================================
+``oit_resolver-b`` sign-off              PASS       30 checks; setup +34.01 ps (``u_bank3/sts_drop``
+                                                    to ``drop_count[6]``), hold +8.71 ps, port skew
+                                                    41.5 ps at SS, clock pin slew 45.6 ps at TT,
+                                                    IR 1.86%, frozen 0 changes
+``b-scan-shift``                         PASS       B's bank and top chains
+``eco-count``                            PASS       bank 45 added, 5 removed; top 104 added
+``b-flat-timing``                        PASS       no endpoint below zero; least hold +2.3 ps
+``handoff-b``                            PASS
+======================================== ========== ================================================
+
+What was not done
+-----------------
+
+- Release 1.0 is not marked. Every step of ``make signoff`` has passed on the clean build,
+  but in two invocations at two commits: f3fcffa for everything but B's top, and 792e67d
+  for B's top and the five steps after it. The fix in between touches only ECO 2's top
+  script, yet the release is one whole run at one commit. That run takes about three and
+  a half hours, since a change under eco/ reruns every ECO stage; it did not fit in this
+  session.
+- ``make signoff-eco`` (each ECO's own sign-off on A's bank alone) was not run on the clean
+  build.
+- The dry runs of the clock ECO ran outside the repository and wrote no database.

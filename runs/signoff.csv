@@ -81,19 +81,19 @@ oit_resolver-b,bench_append_repeat_cycles,1024
 oit_resolver-b,bench_drop_count_layers,4095
 oit_resolver-b,bench_drop_count_step,4095
 oit_resolver-b,bench_tile_cycles,4144
-oit_resolver-b,cell_area_um2,1447.34
+oit_resolver-b,cell_area_um2,1471.46
 oit_resolver-b,core_area_um2,90965.2
 oit_resolver-b,die_area_um2,92587.6
 oit_resolver-b,excepted_endpoints,224
 oit_resolver-b,exceptions,16
-oit_resolver-b,hold_slack_ns,0.013899
+oit_resolver-b,hold_slack_ns,0.008708
 oit_resolver-b,max_delays_ns,11
 oit_resolver-b,period_ns,1
-oit_resolver-b,power_mw,242.883
-oit_resolver-b,setup_slack_ns,0.016648
+oit_resolver-b,power_mw,243.071
+oit_resolver-b,setup_slack_ns,0.034011
 oit_resolver-b,synth_cells,4622
 oit_resolver-b,timed_endpoints,10154
-oit_resolver-b,wire_length_um,270967
+oit_resolver-b,wire_length_um,272722
 oit_resolver-eco2,bench_append_cycles,1024
 oit_resolver-eco2,bench_drop_count_layers,4095
 oit_resolver-eco2,bench_drop_count_step,4095
