@@ -149,6 +149,12 @@ Step                                     Result     Figures
 ``handoff-b``                            PASS
 ======================================== ========== ================================================
 
+Each ECO's own sign-off on A's bank (the steps of ``make signoff-eco``) then ran in the
+same clone at commit 7456cae, on the ECO bank stages of release-6
+(2026-12-26-release-6-eco). Both got SIGNOFF PASS with 29 checks: ECO 1 at setup
++44.28 ps and hold +4.22 ps, ECO 2 at +44.42 ps and +4.57 ps. Their recorded figures
+equal the committed ones.
+
 What was not done
 -----------------
 
@@ -158,6 +164,4 @@ What was not done
   script, yet the release is one whole run at one commit. That run takes about three and
   a half hours, since a change under eco/ reruns every ECO stage; it did not fit in this
   session.
-- ``make signoff-eco`` (each ECO's own sign-off on A's bank alone) was not run on the clean
-  build.
 - The dry runs of the clock ECO ran outside the repository and wrote no database.
