@@ -54,9 +54,15 @@ $(eval $(call so_step,b-synth,so-b-bank-views sort-views-6_final,$$(MAKE) --no-p
 $(eval $(call so_step,b-oit_resolver,top-closure so-b-bank-views,$$(MAKE) --no-print-directory b-oit_resolver ECO_THREADS=8))
 # ECO 1's and ECO 2's own sign-off of the bank alone, each on its own netlist (make signoff-eco)
 $(eval $(call so_step,eco1-synth,,$$(MAKE) --no-print-directory eco1-synth-oit_bank))
-$(eval $(call so_step,eco2-synth,,$$(MAKE) --no-print-directory eco2-synth-oit_bank))
+# ECO 2's tree once, then the bank's netlist and the top's, on ECO 2's bank views
+$(eval $(call so_step,eco2-synth,so-eco2-bank-views sort-views-6_final,$$(MAKE) --no-print-directory eco2-synth-oit_bank eco2-synth-oit_resolver))
 $(eval $(call so_step,eco1-signoff,so-eco1-oit_bank so-eco1-synth,$(call so_verdict,signoff/eco1/oit_bank.toml,build/signoff-eco1/oit_bank,$(SO_CORES))))
 $(eval $(call so_step,eco2-signoff,so-eco2-oit_bank so-eco2-synth,$(call so_verdict,signoff/eco2/oit_bank.toml,build/signoff-eco2/oit_bank,$(SO_CORES))))
+# ECO 2 alone on A's top: its top stage on A's closure with ECO 2's bank views, and its sign-off,
+# whose check 'levels' reads ECO 2's bank run and the sorter's
+$(eval $(call so_step,eco2-bank-views,so-eco2-oit_bank,$$(MAKE) --no-print-directory eco2-bank-views))
+$(eval $(call so_step,eco2-oit_resolver,top-closure so-eco2-bank-views,$$(MAKE) --no-print-directory eco2-oit_resolver ECO_THREADS=8))
+$(eval $(call so_step,eco2-signoff-oit_resolver,so-eco2-oit_resolver so-eco2-synth so-eco2-signoff so-oit_sort,$(call so_verdict,signoff/eco2/oit_resolver.toml,build/signoff-eco2/oit_resolver,$(SO_TOP_CORES))))
 # B's two levels and its checks
 $(eval $(call so_step,b-signoff-oit_bank,so-b-oit_bank so-b-synth,$(call so_verdict,signoff/b/oit_bank.toml,build/signoff-b/oit_bank,$(SO_CORES))))
 $(eval $(call so_step,b-signoff-oit_resolver,so-b-oit_resolver so-b-synth so-b-signoff-oit_bank so-oit_sort,$(call so_verdict,signoff/b/oit_resolver.toml,build/signoff-b/oit_resolver,$(SO_TOP_CORES))))
@@ -73,15 +79,16 @@ $(eval $(call so_step,handoff-b,so-b-signoff-oit_bank so-b-signoff-oit_resolver 
 SO_A := oit_resolver oit_bank oit_sort scan-shift four-state flat-timing targets-final clock-report ir-sum handoff-a
 SO_B := b-signoff-oit_resolver eco1-oit_bank eco2-oit_bank b-oit_bank b-bank-views b-synth b-oit_resolver \
   b-signoff-oit_bank b-scan-shift b-flat-timing eco-count eco-count-fault handoff-b
-SO_ECO := eco1-synth eco2-synth eco1-signoff eco2-signoff
+SO_ECO := eco2-oit_resolver eco2-signoff-oit_resolver eco1-synth eco2-bank-views eco2-synth eco1-signoff eco2-signoff
 
-# The release's sign-off is both revisions' (signoff). Each ECO's own sign-off on A's bank
-# alone (signoff-eco) is no part of either revision, and runs apart.
+# The release's sign-off is both revisions' (signoff). Each ECO's own sign-off on A alone
+# (signoff-eco: ECO 1's bank, ECO 2's bank and top, with the sorter's run that the top's
+# check 'levels' reads) is no part of either revision, and runs apart.
 .PHONY: signoff signoff-a signoff-b signoff-eco
 signoff: SO_STEPS = $(SO_A) $(SO_B)
 signoff-a: SO_STEPS = $(SO_A)
 signoff-b: SO_STEPS = $(SO_B)
-signoff-eco: SO_STEPS = eco1-oit_bank eco2-oit_bank $(SO_ECO)
+signoff-eco: SO_STEPS = eco1-oit_bank eco2-oit_bank oit_sort $(SO_ECO)
 
 # Every step of the set, then the summary: one line a step, and the wall time
 signoff signoff-a signoff-b signoff-eco:
