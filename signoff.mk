@@ -20,7 +20,7 @@ define so_step
 so-$(1): $(2)
 	@mkdir -p $(SO) && rm -f $(SO)/$(1).status
 	@echo "$$$$(date -u '+%F %T') start $(1)"; \
-	if $(3) > $(SO)/$(1).log 2>&1; then echo PASS > $(SO)/$(1).status; else echo FAIL > $(SO)/$(1).status; fi; \
+	if { $(3); } > $(SO)/$(1).log 2>&1; then echo PASS > $(SO)/$(1).status; else echo FAIL > $(SO)/$(1).status; fi; \
 	echo "$$$$(date -u '+%F %T') $(1): $$$$(cat $(SO)/$(1).status)"
 endef
 
@@ -29,7 +29,7 @@ endef
 # SIGNOFF_RECORD=--record writes each run's figures into runs/signoff.csv, for a release run
 # from a clean checkout whose figures are to be committed (only those of runs that passed).
 SIGNOFF_RECORD ?=
-so_verdict = mkdir -p $(dir $(2)) && signoff run $(1) --out $(2) -j $(3) $(SIGNOFF_RECORD) > $(2).log 2>&1; grep '^SIGNOFF ' $(2).log | tail -n 1 | tee /dev/stderr | grep -q '^SIGNOFF PASS'
+so_verdict = mkdir -p $(dir $(2)) && signoff run $(1) --out $(2) -j $(3) $(SIGNOFF_RECORD) > $(2).log 2>&1; grep '^SIGNOFF ' $(2).log | tail -n 1 | tee -a /dev/stderr | grep -q '^SIGNOFF PASS'
 
 # Revision A: the three levels, then the project's own checks. The top's check 'levels' reads
 # the partitions' runs, so the top's run comes after theirs.
