@@ -66,6 +66,20 @@ Release 1.0 is commit e69e723 with this run. Both revisions got SIGNOFF PASS at 
 level, the project's own checks passed, and signoff/pending is empty. The README names
 the release.
 
+Found in this run
+-----------------
+
+The run's step log (``build/signoff-steps/make.log``) held only its last lines at the end,
+and the step logs of the sign-off runs were empty. The verdict of each sign-off step passed
+its line through ``tee /dev/stderr``. That reopened the step log with truncation each time
+a sign-off run ended, and the step's own redirection bound only to the verdict's last
+command. The verdicts were not touched: each step's PASS or FAIL comes from its status file,
+and each sign-off run's own log lies beside its folder. The summary and the figures above
+come from those files. Commit d37e4d4, after the release commit, sends each step's commands
+to its log as a group, and the verdict now appends. It was tried with a stub ``signoff``:
+the old rule lost the log's earlier lines and the new one keeps them. It does not change
+what any step runs or decides.
+
 Not in this run
 ---------------
 
@@ -73,8 +87,13 @@ Not in this run
   steps of their own (``make signoff-eco``), which passed on this clone at 7456cae
   (2026-12-26-release-6-eco). The ECO bank stages that they read are the same by content
   as this run's.
-- ECO 2 alone on A's top has no step. Its last sign-off is the working build's
-  (2026-12-25-eco2-top-signoff-2).
+- ECO 2 alone on A's top had no step. Commit 22a9214 adds it to ``make signoff-eco``
+  (ECO 2's bank views, its top stage on A's closure, its netlist from the patched tree and
+  its sign-off). That set ran in the same clone after the release run
+  (2026-12-26-release-7-eco, 1 h 33 min, all 10 steps PASS). ECO 2's top on A got
+  **SIGNOFF PASS** (30 checks, frozen included; setup +33.34 ps, hold +8.71 ps). ECO 1's and
+  ECO 2's banks passed again with the same figures. The excerpt is
+  ``runs/reports/release-1.0-eco-summary.txt``.
 - The flow stages of A came from their stamps, not from a build run in this invocation.
   They were built in this clone from an empty folder, from 2026-12-25-release-1 on. Each
   stage ran again wherever the content of its inputs changed after that, the top's closure

@@ -104,3 +104,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-26-release-6b,792e67d,all (B),B's top stage and the steps after it (clean clone),34.01,0.0,8.71,0,0,1471.5,90965,,"same clone as 2026-12-25-release-6, pulled to 792e67d: make b-oit_resolver ECO_THREADS=8 from 00:13 UTC (ECO 2's top script on the clean closure with B's bank views: 104 cells added, 14 of them scan flops on chain 12 and 9 repeaters, route 0 markers, 46 minutes), then make -k -j4 of the steps so-b-signoff-oit_resolver, so-b-scan-shift, so-b-flat-timing, so-eco-count and so-handoff-b with SIGNOFF_RECORD=--record and the steps they need marked as built (-o) from release-6: B's top SIGNOFF PASS (30 checks, frozen included; setup +34.01 ps on bank 3's sts_drop, hold +8.71 ps, port skew 41.5 ps at SS, clock pin slew 45.6 ps at TT, IR 1.86%), b-scan-shift, eco-count (bank 45 added and 5 removed, top 104 added, of 300), b-flat-timing (no endpoint below zero; least hold +2.3 ps on the drop count's scan path, sorter setup +7.8 ps) and handoff-b pass; done at 02:12"
 2026-12-26-release-6-eco,7456cae,"oit_bank (ECO 1, ECO 2)",each ECO's own sign-off on A's bank (clean clone),44.28,0.0,4.22,0,0,1774.2,10143,,"same clone at 7456cae: make -k -j4 so-eco1-synth so-eco2-synth so-eco1-signoff so-eco2-signoff with SIGNOFF_RECORD=--record and the ECO bank stages of release-6 marked as built (-o): oit_bank-eco1 SIGNOFF PASS (29 checks; setup +44.28 ps, hold +4.22 ps), oit_bank-eco2 SIGNOFF PASS (29 checks; setup +44.42 ps, hold +4.57 ps); their recorded figures equal the committed ones; 02:14 to 02:47 UTC"
 2026-12-26-release-7,e69e723,all (A and B),clean make signoff (release 1.0),52.02,0.0,13.42,0,0,1457.7,90965,,"clone of 2026-12-25-release-1 (build folder empty then) pulled to e69e723, make signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record from 03:29 UTC, wall time 3 h 22 min, every one of its 23 steps PASS; flow stages of A through the top's closure kept by their content stamps (inputs unchanged since 2026-12-25-release-6), partition views written again, ECO 1's, ECO 2's and B's bank stages and B's top stage run again (42, 3, 45 and 104 cells added, 0 routing markers each); SIGNOFF PASS at oit_bank (28 checks; setup +44.54 ps, hold +4.57 ps), oit_sort (27; +1.98, +5.30), oit_resolver (29; +52.02, +13.42, port skew 42.2 ps at SS, clock pin slew 45.6 ps at TT, IR 1.89%), B's bank (29; +44.49, +4.44) and B's top (30, frozen included; +34.01, +8.71, port skew 41.5 ps, IR 1.86%); scan-shift, four-state, flat-timing (0 endpoints below zero, least hold +2.7 ps), targets-final, clock-report, ir-sum (at most 2.56%), handoff-a, b-scan-shift, b-flat-timing (least hold +2.3 ps), eco-count, eco-count-fault and handoff-b pass; runs/signoff.csv as written by the run equals the committed one; done at 06:52"
+2026-12-26-release-7-eco,22a9214,"oit_bank (ECO 1, ECO 2), oit_resolver (ECO 2)",make signoff-eco (clean clone),33.34,0.0,8.71,0,0,1471.5,90965,,"same clone as 2026-12-26-release-7, pulled to 22a9214 (signoff-eco gains ECO 2 alone on A's top), make signoff-eco SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record from 06:54 UTC, wall time 1 h 33 min, all 10 steps PASS: ECO 1's and ECO 2's bank stages kept by their stamps, ECO 2's bank views and netlists of bank and top from the patched tree, ECO 2's top stage on A's closure with ECO 2's bank views (104 cells added, 14 of them flops, 0 routing markers), the sorter's sign-off again (SIGNOFF PASS, +1.98 ps, +5.30 ps); oit_bank-eco1 SIGNOFF PASS (29 checks; +44.28 ps, +4.22 ps), oit_bank-eco2 SIGNOFF PASS (29; +44.42 ps, +4.57 ps), oit_resolver-eco2 SIGNOFF PASS (30 checks, frozen included; setup +33.34 ps, hold +8.71 ps, port skew 41.5 ps at SS, clock pin slew 45.6 ps at TT, IR 1.86%); oit_resolver-eco2's recorded figures replace those of the working build (2026-12-25-eco2-top-signoff-2: setup +15.98 ps, hold +13.90 ps, on the closure before release-6); the banks' and sorter's recorded figures unchanged; done at 08:28"

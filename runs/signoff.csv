@@ -98,19 +98,19 @@ oit_resolver-eco2,bench_append_cycles,1024
 oit_resolver-eco2,bench_drop_count_layers,4095
 oit_resolver-eco2,bench_drop_count_step,4095
 oit_resolver-eco2,bench_tile_cycles,4143
-oit_resolver-eco2,cell_area_um2,1447.34
+oit_resolver-eco2,cell_area_um2,1471.46
 oit_resolver-eco2,core_area_um2,90965.2
 oit_resolver-eco2,die_area_um2,92587.6
 oit_resolver-eco2,excepted_endpoints,224
 oit_resolver-eco2,exceptions,16
-oit_resolver-eco2,hold_slack_ns,0.013899
+oit_resolver-eco2,hold_slack_ns,0.008708
 oit_resolver-eco2,max_delays_ns,11
 oit_resolver-eco2,period_ns,1
-oit_resolver-eco2,power_mw,242.868
-oit_resolver-eco2,setup_slack_ns,0.01598
+oit_resolver-eco2,power_mw,243.055
+oit_resolver-eco2,setup_slack_ns,0.033343
 oit_resolver-eco2,synth_cells,4622
 oit_resolver-eco2,timed_endpoints,10154
-oit_resolver-eco2,wire_length_um,270967
+oit_resolver-eco2,wire_length_um,272722
 oit_sort,bench_append_cycles,1024
 oit_sort,bench_tile_cycles,4143
 oit_sort,cell_area_um2,6968.7
