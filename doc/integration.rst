@@ -101,8 +101,8 @@ derates on cells and wires.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures below are from revision A's databases as signed off: the fifth-pass bank and
-sorter, and the top after its closure stage (seventh pass, scripts of commit 70634ca). The
+The figures below are from the databases as signed off: the fifth-pass bank and sorter, and
+the released top of each revision after its closure stage and clock ECO (release 1.0). The
 means are the sign-off runs' own per-register arrivals, averaged here.
 
 .. list-table:: Mean clock arrival at each level's own registers (ps)
@@ -126,12 +126,18 @@ means are the sign-off runs' own per-register arrivals, averaged here.
      - 203.7
      - 164.0
      - 2026-12-24-signoff-7
-   * - ``oit_resolver``
+   * - ``oit_resolver``, revision A
      - ``core_clk``
-     - 519.6
-     - 395.9
-     - 326.4
-     - 2026-12-24-signoff-10
+     - 527.9
+     - 402.6
+     - 332.0
+     - 2026-12-25-release-6
+   * - ``oit_resolver``, revision B
+     - ``core_clk``
+     - 528.5
+     - 403.1
+     - 332.5
+     - 2026-12-26-release-6b
    * - ``oit_resolver``
      - ``ring_clk``
      - 147.7
@@ -143,8 +149,10 @@ Sign-off takes each register's arrival midway between its early and late arrival
 derates, and counts from the input of the ``BUFx4_ASAP7_75t_R`` that the constraints put
 on the clock pin. The top's mean is over the top's own registers. A partition's registers
 sit behind their own tree and are not counted. Sign-off's port skew check holds each of the
-top's 590 port registers against the mean in that table (519.6 ps at SS, 395.9 ps at TT,
-326.4 ps at FF); all lie within 39.9 ps of it at SS (2026-12-24-signoff-10).
+top's port registers against the mean in that table. In revision A all 590 lie within
+42.2 ps of it at SS, and in revision B all 592 within 41.5 ps (the runs above). The
+``ring_clk`` row is from the seventh pass's top, before the closure's clock ECO, which moved
+only ``core_clk`` registers.
 
 .. list-table:: Spread of register arrivals (ps), late arrivals without derates
    :header-rows: 1
@@ -167,8 +175,8 @@ top's 590 port registers against the mean in that table (519.6 ps at SS, 395.9 p
    * - ``oit_resolver``
      - ``core_clk``
      - 1,758
-     - 440.1 to 659.9
-     - 272.9 to 414.3
+     - 436.0 to 682.3
+     - not recorded
    * - ``oit_resolver``
      - ``ring_clk``
      - 100
@@ -176,10 +184,12 @@ top's 590 port registers against the mean in that table (519.6 ps at SS, 395.9 p
      - 85.3 to 89.3
 
 These come from the clock report (``make clock-report``) on the same databases. The report
-runs at SS and FF only, so TT has no spread. At the top, the partitions' clock pins are
-reached at 293.4 ps (``u_sort``) to 396.1 ps (``u_bank1``) at SS, and 196.7 to 240.3 ps at
-FF, 131 to 234 ps before the top's register mean at SS, as the partitions' insertion delays
-ask.
+runs at SS and FF only, so TT has no spread. For revision A's released top it ran in
+2026-12-26-release-7, with a mean of 535.6 ps over the late arrivals at SS, and only its SS
+figures were recorded. The ``ring_clk`` row is from the seventh pass's top. There, the
+partitions' clock pins were reached at 293.4 ps (``u_sort``) to 396.1 ps (``u_bank1``) at
+SS, and 196.7 to 240.3 ps at FF, 131 to 234 ps before the top's register mean at SS, as
+the partitions' insertion delays ask.
 
 In the hand-off, each timing model gives the clock pin's earliest and latest arrival
 inside the level as its minimum and maximum clock tree path, and ``LEVEL_clocks.txt``
@@ -211,7 +221,8 @@ after the pin falls (the 4th if its first resample flop goes metastable), and ou
 reset on the 5th edge after the pin rises (or the 6th). The 40 ns cover the longest case,
 the ring half of the register bridge after a core reset, which acts on the 4th ring edge.
 No output changes between clock edges during reset. ``quad_ready``, ``pix_valid`` and
-``ring_out_valid`` fall right after the edge at which reset reaches the logic.
+``ring_out_valid`` fall right after the 2nd edge after the pin falls (the 3rd if a resample
+flop goes metastable), and a handshake at that edge is the last.
 
 Inside the top, each reset pin is bounded to one core period (1 ns) to its synchronizers,
 with no hold check. With ``test_mode`` at 1 the pins bypass the synchronizers and the
@@ -228,8 +239,9 @@ Port budgets
 Every port of the top is registered inside it, or driven by a register. The budgets below
 are what the chip may spend outside the top. Each counts from the mean clock arrival at the
 top's own registers at the same corner, as in the first table of insertion delays. For
-example, at SS the top's ``core_clk`` mean is 531.0 ps (2026-12-24-signoff-4), so a
-quad input with its 400 ps budget must be at its pin 931.0 ps after the clock edge
+example, at SS the released top's ``core_clk`` mean is 527.9 ps in revision A
+(2026-12-25-release-6; 528.5 ps in revision B), so a quad input with its 400 ps budget must
+be at its pin 927.9 ps after the clock edge
 (counted, like the mean, from the clock driver's input), and the top keeps the other
 600 ps of the period.
 

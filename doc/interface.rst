@@ -318,7 +318,8 @@ Configuration ring
 A response keeps the request's write bit and address, has hop count 0 and carries the
 read data (reads) or the request's data unchanged (writes). An error response carries
 data 0. A node forwards a frame one ``ring_clk`` cycle after it arrives, and answers a
-request for it within 12 cycles.
+request for it within 12 cycles of the request at ``ring_in``, plus one for each frame that
+it forwards in that time.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -361,10 +362,14 @@ request for it within 12 cycles.
      - Reserved for a later revision; reads 0
 
 Bits not listed read 0 and ignore writes. A write to a read-only register is accepted
-and has no effect. An access to any other address gets the error response.
+and has no effect. An access to any other address gets the error response. A tile's drops
+and lane errors are all in ``STATUS`` by its first pixel. Before that, when each shows is
+free.
 
-``CTRL.enable`` at 0 holds ``quad_ready`` at 0 from the next append-phase decision on; a
-tile that has had its ``quad_last`` still resolves. The masks keep an event from setting
+``CTRL.enable`` is read only when an append phase would open (*Painswick-OIT resolver
+specification*, section Tile operation, step 1). At 0 the next phase does not open, and an
+open phase runs to its ``quad_last``, even one that has taken no quad yet. A tile that has
+had its ``quad_last`` still resolves. The masks keep an event from setting
 its flag, and the fragment or lane is still dropped. A mask acts on the events that
 happen while it is set, so a tile gets one setting only if ``CTRL`` is written while the
 append pipelines are idle, for example after the previous tile's first pixel and before
@@ -395,6 +400,8 @@ Where requests meet
      - That lane dropped, lane error flag set unless masked; the quad's other lanes append
    * - ``quad_last`` with no valid lane
      - Ends the tile; every bank receives the marker
+   * - A quad with no valid lane and no ``quad_last``
+     - Taken with no effect
    * - A tile with no fragments
      - 1,024 pixels of transparent black (0x00000000)
    * - Overflow flag set and cleared (write of 1) in the same cycle
@@ -405,7 +412,11 @@ Where requests meet
      - Error response
    * - Ring access pending when a core reset arrives
      - Error response, then the node accepts a new access
-   * - A second request for this node while one is pending
+   * - Ring response already waiting for a free slot when a core reset arrives
+     - Leaves unchanged, with the data read before the reset
+   * - A second request for this node, ``ID`` included, while one is pending (from its
+       request at ``ring_in`` until its response has left, also while the response waits
+       behind forwarded frames)
      - The second gets the error response at once; the first completes
    * - A bridge response and a forwarded frame due in the same cycle
      - The forwarded frame first, the response next free cycle

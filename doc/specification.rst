@@ -70,7 +70,7 @@ emits one pixel every ``W/4`` cycles.
      - one node read a cycle, up to 16 nodes
    * - Tile resolve after T0
      - 4,133 cycles
-     - 255W + W + 3W/4 + 22, plus 3 cycles of control registers (2,079 at W = 8)
+     - 255W + W + 3W/4 + L + 3, with the pixel latency L of 22 (2,073 at W = 8, where L is 16)
 
 Clocks, resets and modes
 ------------------------
@@ -116,6 +116,8 @@ edges, so the ports see the same reset as the logic.
 
    * - Event
      - Edge after the pin changes
+   * - Ports at 0, the last handshake at this edge (pin falls)
+     - 2nd, or 3rd
    * - Logic is first reset (pin falls)
      - 3rd, or 4th if the first resample flop goes metastable
    * - Logic first runs normally (pin rises)
@@ -146,23 +148,28 @@ lists are lost. After the reset ends, each bank clears its 128 heads words in 12
 before the top raises ``quad_ready``. The ring keeps forwarding frames. A ring access to a
 core register while the core is in reset gets the error response, and an access that is
 pending when the core reset arrives is ended with the error response, never with stale
-data or silence.
+data or silence. A response that is already waiting for a free slot when the reset arrives
+leaves unchanged.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 A ring reset clears the ring node and both halves of the register bridge. While the ring
-is in reset ``ring_out_valid`` is 0 and incoming frames are dropped. Core logic, tiles in
-progress and the core registers are not affected. A core-side access that the bridge had
-started completes in the core but its acknowledge is discarded.
+is in reset ``ring_out_valid`` is 0, and frames sampled at ``ring_in`` from the 2nd ring
+edge after ``ring_rst_n`` falls to the 4th after it rises are dropped (one edge later if a
+resample flop goes metastable). Core logic, tiles in progress and the core registers are
+not affected. A write sampled at ``ring_in`` one ``ring_clk`` period or more before
+``ring_rst_n`` falls is made in the core, and a later one may be lost. Neither gets a
+response.
 
 Ports during reset
 ~~~~~~~~~~~~~~~~~~
 
 ``quad_ready``, ``pix_valid`` and ``ring_out_valid`` are each a register ANDed with the
-inverse of their domain's clocked reset. They fall right after the edge at which the reset
-reaches the logic, so a handshake can complete at that edge but never at a later one while
-the logic is in reset. The input stage still accepts the quad of that last handshake, and
+inverse of their domain's clocked reset. They fall right after the 2nd edge after the pin
+falls (the 3rd if a resample flop goes metastable), one edge before the logic is first
+reset, so a handshake can complete at that edge but never at a later one while the logic is
+in reset. The input stage still accepts the quad of that last handshake, and
 the reset discards it one cycle later together with everything else in flight. No
 transfer is therefore ever accepted by logic that is in reset, and no output changes
 between clock edges.
@@ -176,7 +183,9 @@ them, and the two phases never overlap, because the lists of one tile fill the w
 1. The append phase opens once every bank is idle (heads cleared after reset, or the
    previous walk finished) and ``CTRL.enable`` is 1. ``quad_ready`` then rises.
 2. Quads arrive until the handshake of the quad with ``quad_last`` set. From that
-   handshake ``quad_ready`` stays 0 until the tile has been resolved.
+   handshake ``quad_ready`` stays 0 until every bank has finished its walk (step 5). With
+   ``CTRL.enable`` at 1 it is 1 again from 20 cycles (14 at W = 8) before the tile's last
+   pixel is at the east edge.
 3. Each bank appends what it received, and reports ``sts_append_done`` once the marker of
    the last quad has passed its append pipeline.
 4. When all four banks report it, the sequencer starts the resolve at cycle ``T0``. Bank
@@ -306,8 +315,8 @@ and the latency is 16.
 
 ``T0`` is the edge that sets the top's ``ctl_resolve`` register for bank 0. The bank
 registers the pulse at its pin one cycle later and starts slot 0 two cycles after that, so
-pixel ``n`` of the tile is at the east edge in cycle ``T0 + W + 25 + n*W/4`` and the last
-one at ``T0 + 4,133`` at W = 16. The drain of the append pipelines after ``quad_last``
+pixel ``n`` of the tile is at the east edge in cycle ``T0 + W + L + 3 + n*W/4``, where ``L``
+is the latency (22, or 16 at W = 8), and the last one at ``T0 + 4,133`` at W = 16. The drain of the append pipelines after ``quad_last``
 must therefore stay under 67 cycles for the 4,200-cycle tile target.
 
 Sort
@@ -367,9 +376,12 @@ forwarded unchanged.
 
 The ring master keeps at most one access in flight on the whole ring: it sends the next
 request only after the response to the previous one has returned, or after a time-out of
-its own. A node answers within 12 ``ring_clk`` cycles of the request at ``ring_in``. A node
-that receives a request for itself while it still has an access pending answers the new
-one at once with the error response and completes the pending one as usual. If a bridge
+its own. A node answers within 12 ``ring_clk`` cycles of the request at ``ring_in``, plus
+one for each frame that it forwards in that time. An access is pending from its request at
+``ring_in`` until its response has left on ``ring_out``, also while that response waits
+behind forwarded frames. A node that receives a request for itself while it still has an
+access pending answers the new one at once with the error response, ``ID`` included, and
+completes the pending one as usual. If a bridge
 response and a forwarded frame are due in the same cycle, the forwarded frame goes first
 and the response waits in its register, so neither is lost.
 

@@ -28,26 +28,39 @@ All 23 steps passed, and make ended with "signoff: every step passed".
 Step                              Result in 2026-12-26-release-7
 ================================  =========================================================
 oit_bank                          SIGNOFF PASS, 28 checks; setup +44.54 ps, hold +4.57 ps
+                                  (estimates)
 oit_sort                          SIGNOFF PASS, 27 checks; setup +1.98 ps, hold +5.30 ps
 oit_resolver                      SIGNOFF PASS, 29 checks; setup +52.02 ps, hold +13.42 ps,
-                                  port skew 42.2 ps at SS, clock pin slew 45.6 ps at TT,
-                                  IR 1.89%
+                                  IR 1.89% (estimates); port skew 42.2 ps at SS, clock pin
+                                  slew 45.6 ps at TT
 scan-shift, four-state            PASS (the top with 14 chains)
 flat-timing                       PASS, 0 endpoints below zero; least hold +2.7 ps
+                                  (estimates)
 targets-final, clock-report       PASS (channels 11.90 to 11.99 um; skew 246.3 ps recorded)
-ir-sum                            PASS, at most 2.56% (16.12 mV at bank 3)
+ir-sum                            PASS, at most 2.56% (16.12 mV at bank 3; estimate)
 handoff-a                         PASS
 eco1-oit_bank, eco2-oit_bank      PASS; 42 and 3 cells added, 0 routing markers
 b-oit_bank, b-bank-views, b-synth PASS; 45 cells added, 5 removed, 0 routing markers
 b-oit_resolver                    PASS; 104 cells added, 0 routing markers
 b-signoff-oit_bank                SIGNOFF PASS, 29 checks; setup +44.49 ps, hold +4.44 ps
+                                  (estimates)
 b-signoff-oit_resolver            SIGNOFF PASS, 30 checks with frozen; setup +34.01 ps,
-                                  hold +8.71 ps, port skew 41.5 ps, IR 1.86%
-b-scan-shift, b-flat-timing       PASS; B's least flat hold +2.3 ps
+                                  hold +8.71 ps, IR 1.86% (estimates); port skew 41.5 ps
+b-scan-shift, b-flat-timing       PASS; B's least flat hold +2.3 ps (estimate)
 eco-count, eco-count-fault        PASS (at most 104 of 300 cells a partition); the fault
                                   check failed the bad input, as it must
 handoff-b                         PASS
 ================================  =========================================================
+
+Estimates
+---------
+
+The bank's three SRAM macros have only a typical Liberty view (operating condition
+``tt_1.0_25.0``), which the flow and sign-off read at every corner with late and early cell
+delay derates of 1.10 and 0.90 (the bank's constraints). The top is timed, and its IR drop solved, on the partitions' Liberty models
+and abstracts. The figures that rest on those views are estimates: the bank's and the top's
+setup and hold, flat timing, and the top's IR drop and the IR sum, in both revisions. The
+sorter has no macro, and its figures are not estimates.
 
 Against the records before it
 -----------------------------

@@ -52,7 +52,8 @@ from setting a flag. Lane errors are not counted. The count keeps its value afte
 until the next tile's first quad is taken, so a driver can read it at any time from the tile's
 last append to the next tile's first quad, for example while the tile resolves or after its
 last pixel. A core reset clears it and a ring reset alone leaves it as it is. For example, a
-tile with eight layers over every pixel drops 4,096 fragments and reads 4,095.
+tile with eight layers over every pixel drops 4,096 fragments and reads 4,095. A tile's drops
+are all in ``DROP_COUNT`` by its first pixel, and before that when each shows is free.
 
 Addresses 0x05 and above stay unmapped and get the error response.
 
@@ -73,3 +74,5 @@ New rows of the outcomes table:
        its resolve starts.
    * - Four drop strobes in one cycle with ``DROP_COUNT`` at 4,092 or more
      - ``DROP_COUNT`` reads 4,095 and stays there until the next tile's first quad
+   * - A quad with no valid lane and no ``quad_last`` (replaces revision A's row)
+     - Taken with no effect, except that as a tile's first quad it clears ``DROP_COUNT``
