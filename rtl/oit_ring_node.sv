@@ -1,5 +1,5 @@
 // Configuration ring node and the ring half of the register bridge. Frames not for this
-// node leave one cycle after they arrive (requests with the hop count less one); ID reads,
+// node leave one cycle after they arrive (requests with the hop count less one); ID accesses,
 // bad addresses and requests that meet a busy bridge or a core in reset are answered in
 // that same slot. A core register access holds its request and toggles it to the core,
 // and its response waits in a register until a cycle with no frame to forward.
@@ -128,7 +128,8 @@ module oit_ring_node
   logic              out_clk;
   logic              out_valid;
 
-  assign answer_error = !id_access;
+  // Any request for this node while an access is pending or its response waits is refused
+  assign answer_error = !id_access || pending || response_waiting;
   assign answer_data = answer_error ? '0 : (in_write ? in_data : ID_VALUE);
   assign answer_frame = {1'b0, answer_error, 1'b1, in_write, 4'h0, in_address, answer_data};
 

@@ -7,6 +7,7 @@ module oit_resolver_tb;
   localparam int PIXEL_SPACING = SORT_WIDTH / 4;
   localparam int HEADS_WORDS = 128;
   localparam int RESPONSE_LIMIT = 12;
+  localparam int REFUSAL_LIMIT = 3;
   localparam int FORWARD_EDGES = 1;
   localparam int TILE_DEADLINE = 8000;
   localparam int STALL_LIMIT = 30000;
@@ -1422,7 +1423,7 @@ module oit_resolver_tb;
       ring_release();
       if (!second_found || !second_response.frame[46])
         fail($sformatf("a request %0d cycles after a pending one did not get the error response", offset));
-      else if (second_response.seen - second_response.captured > 3)
+      else if (second_response.seen - second_response.captured > REFUSAL_LIMIT)
         fail($sformatf("the error response to a second request came %0d cycles after it",
                        second_response.seen - second_response.captured));
       if (!first_found || first_response.frame[46] || first_response.frame[31:0] != ctrl_model)
@@ -1447,6 +1448,67 @@ module oit_resolver_tb;
       ring_release();
       if (!found || response.frame[46] || response.frame[31:0] != ctrl_model)
         fail($sformatf("read of CTRL behind %0d forwarded frames went wrong", burst));
+    end
+  endtask
+
+  // A request for ID offset cycles after a read of CTRL, alone or with frames for other nodes in
+  // each of the other cycles up to burst cycles after it
+  task automatic ring_id_meets_pending(input bit write, input int offset, input int burst, input string when);
+    logic [RING_W-1:0] first = request_frame(1'b0, REG_CTRL, 32'd0);
+    logic [RING_W-1:0] second = request_frame(write, REG_ID, 32'h5A5A_0001);
+    logic [RING_W-1:0] refused = {3'b011, write, 4'd0, REG_ID, 32'd0};
+    string what = {"read of ID ", when};
+    ring_response_t first_response;
+    ring_response_t second_response;
+    bit first_found;
+    bit second_found;
+    longint forwarded_before = frames_forwarded;
+    longint edge_number;
+    int sent = 0;
+    if (write)
+      what = {"write of ID ", when};
+    ring_acquire();
+    edge_number = ring_cycle + 2;
+    ring_send.push_back('{frame: first, edge_number: edge_number});
+    for (int i = 1; i <= offset + burst; i++)
+      if (i == offset) begin
+        ring_send.push_back('{frame: second, edge_number: edge_number + i});
+      end else if (burst > 0) begin
+        ring_send.push_back('{frame: random_forward_frame(), edge_number: edge_number + i});
+        sent++;
+      end
+    ring_wait_response(second, 4 * RESPONSE_LIMIT + offset, second_found, second_response);
+    ring_wait_response(first, 4 * RESPONSE_LIMIT + offset + burst, first_found, first_response);
+    ring_drain();
+    ring_release();
+
+    if (!second_found)
+      fail($sformatf("no response to the %s", what));
+    else if (second_response.frame != refused)
+      fail($sformatf("the %s got %012h, expected the error response %012h", what, second_response.frame, refused));
+    else if (second_response.seen - second_response.captured > REFUSAL_LIMIT)
+      fail($sformatf("the error response to the %s came %0d cycles after it", what,
+                     second_response.seen - second_response.captured));
+    if (!first_found || first_response.frame[46] || first_response.frame[31:0] != ctrl_model)
+      fail($sformatf("the pending read of CTRL did not complete with %08h after the %s", ctrl_model, what));
+    else if (burst > 0 && first_response.seen != edge_number + offset + burst + 2)
+      fail($sformatf("the read of CTRL left %0d cycles after the last forwarded frame, not in the next free cycle",
+                     first_response.seen - (edge_number + offset + burst + 1)));
+    if (frames_forwarded - forwarded_before != sent)
+      fail($sformatf("%0d of %0d frames for other nodes were forwarded around the %s",
+                     frames_forwarded - forwarded_before, sent, what));
+  endtask
+
+  // A request for ID is refused while a read of CTRL is pending, also while its response waits
+  // behind forwarded frames. Offsets from latency on leave the response waiting even if the
+  // acknowledge comes a cycle late.
+  task automatic ring_id_while_pending(int latency);
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 1; offset < latency; offset++)
+        ring_id_meets_pending(write[0], offset, 0, $sformatf("in cycle %0d after a read of CTRL", offset));
+      for (int offset = latency; offset <= latency + 2; offset++)
+        ring_id_meets_pending(write[0], offset, 2,
+                              $sformatf("in cycle %0d after a read of CTRL, its response waiting", offset));
     end
   endtask
 
@@ -1530,6 +1592,7 @@ module oit_resolver_tb;
     measure_latency(latency);
     ring_second_request(latency);
     ring_collisions(latency);
+    ring_id_while_pending(latency);
 
     // Ring traffic while a tile appends and resolves
     background_stop = 1'b0;
