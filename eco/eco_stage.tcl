@@ -36,7 +36,34 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1 {*}$route_args
+
+# The router can stop on a pin that the ECO did not touch, with no access point (DRT-1231),
+# beside wiring that it keeps. The pin's net then loses its wires, keeps its guides, and the
+# route starts again.
+set freed {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1 {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$message ne "DRT-1231" || $attempt > 4
+      || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+    error $message
+  }
+  set slash [string last / $pin]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL" || [lsearch -exact $freed $pin] >= 0} {
+    error "DRT-1231 on $pin, which could not be freed"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend freed $pin
+  utl::warn FLW 972 "no access point on $pin: the wires of [$net getName] go, and the route starts again"
+}
 set markers [detailed_route_num_drvs]
 utl::info FLW 970 "$markers routing markers after the ECO"
 if {$markers > 0} {
