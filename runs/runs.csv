@@ -105,3 +105,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-26-release-6-eco,7456cae,"oit_bank (ECO 1, ECO 2)",each ECO's own sign-off on A's bank (clean clone),44.28,0.0,4.22,0,0,1774.2,10143,,"same clone at 7456cae: make -k -j4 so-eco1-synth so-eco2-synth so-eco1-signoff so-eco2-signoff with SIGNOFF_RECORD=--record and the ECO bank stages of release-6 marked as built (-o): oit_bank-eco1 SIGNOFF PASS (29 checks; setup +44.28 ps, hold +4.22 ps), oit_bank-eco2 SIGNOFF PASS (29 checks; setup +44.42 ps, hold +4.57 ps); their recorded figures equal the committed ones; 02:14 to 02:47 UTC"
 2026-12-26-release-7,e69e723,all (A and B),clean make signoff (release 1.0),52.02,0.0,13.42,0,0,1457.7,90965,,"clone of 2026-12-25-release-1 (build folder empty then) pulled to e69e723, make signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record from 03:29 UTC, wall time 3 h 22 min, every one of its 23 steps PASS; flow stages of A through the top's closure kept by their content stamps (inputs unchanged since 2026-12-25-release-6), partition views written again, ECO 1's, ECO 2's and B's bank stages and B's top stage run again (42, 3, 45 and 104 cells added, 0 routing markers each); SIGNOFF PASS at oit_bank (28 checks; setup +44.54 ps, hold +4.57 ps), oit_sort (27; +1.98, +5.30), oit_resolver (29; +52.02, +13.42, port skew 42.2 ps at SS, clock pin slew 45.6 ps at TT, IR 1.89%), B's bank (29; +44.49, +4.44) and B's top (30, frozen included; +34.01, +8.71, port skew 41.5 ps, IR 1.86%); scan-shift, four-state, flat-timing (0 endpoints below zero, least hold +2.7 ps), targets-final, clock-report, ir-sum (at most 2.56%), handoff-a, b-scan-shift, b-flat-timing (least hold +2.3 ps), eco-count, eco-count-fault and handoff-b pass; runs/signoff.csv as written by the run equals the committed one; done at 06:52"
 2026-12-26-release-7-eco,22a9214,"oit_bank (ECO 1, ECO 2), oit_resolver (ECO 2)",make signoff-eco (clean clone),33.34,0.0,8.71,0,0,1471.5,90965,,"same clone as 2026-12-26-release-7, pulled to 22a9214 (signoff-eco gains ECO 2 alone on A's top), make signoff-eco SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record from 06:54 UTC, wall time 1 h 33 min, all 10 steps PASS: ECO 1's and ECO 2's bank stages kept by their stamps, ECO 2's bank views and netlists of bank and top from the patched tree, ECO 2's top stage on A's closure with ECO 2's bank views (104 cells added, 14 of them flops, 0 routing markers), the sorter's sign-off again (SIGNOFF PASS, +1.98 ps, +5.30 ps); oit_bank-eco1 SIGNOFF PASS (29 checks; +44.28 ps, +4.22 ps), oit_bank-eco2 SIGNOFF PASS (29; +44.42 ps, +4.57 ps), oit_resolver-eco2 SIGNOFF PASS (30 checks, frozen included; setup +33.34 ps, hold +8.71 ps, port skew 41.5 ps at SS, clock pin slew 45.6 ps at TT, IR 1.86%); oit_resolver-eco2's recorded figures replace those of the working build (2026-12-25-eco2-top-signoff-2: setup +15.98 ps, hold +13.90 ps, on the closure before release-6); the banks' and sorter's recorded figures unchanged; done at 08:28"
+2026-12-26-ring-function-1,3ce0e39,oit_resolver,function checks (ring node change),,,,,,,,,"signoff run signoff/oit_resolver.toml --only lock,design,bench,coverage,mutants -j 4 on the working tree of 3ce0e39 (ring node with answer_error also while pending or response_waiting, ring run with 16 new ID cases): lock, design, bench (15 of 15), coverage and mutants PASS; SIGNOFF PARTIAL as --only leaves the rest out. Before the change, scripts/run_bench.sh +test=ring with the new cases failed at W = 16 and W = 8 (all 16 new cases, 'got 20004f495401, expected the error response 600000000000' and the like); after it, PASS at both widths. Width 8 by hand as in width-8-bench.rst, no make target"
+2026-12-26-release-8,3ce0e39,all (A and B),clean make signoff (stopped at the top's closure),,,,,,,,,"new machine, build folder empty: clean clone at 3ce0e39 (ring node change), make -j2 bank-final sort-final from 14:22 UTC (bank to GDS 65 min, sorter about 2 h), then ECO 1's, ECO 2's and B's bank stages (0 markers each), then make signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record from 16:25 UTC, wall time 1 h 59 min: SIGNOFF PASS at oit_bank (setup +44.10 ps, hold +4.39 ps), oit_sort (+3.42, +5.35) and B's bank (+43.82, +4.28); four-state, eco-count-fault, b-bank-views and b-synth PASS; the new top routed (detailed route 1 h 22 min; the flow's own last view setup -6.0 ps, hold +2.2 ps, 17 slew misses), then its closure stage stopped in detailed routing on DRT-1231 (u_bridge_core.u_request_sync.stage[0][0]/SI, no access point); 12 steps NOT RUN (A's top sign-off and its checks, B's top stage and all after it); runs/signoff.csv not committed from it; see twelfth-pass.rst"
+2026-12-26-closure-2,c47a166,oit_resolver,closure stage again (clean clone),,,,,253,,,,"make top-closure in the same clone at c47a166 (the ECO stage frees the net of a pin without access point and routes again): 57 strip repeaters, 2 clock moves with 5 clock buffers and delay cells; DRT-1231 on the same pin, net4182's wires destroyed, route again from 1800 violations; stalled at 253 markers through 64 optimization iterations (247 metal spacing on M1 and M2 between clock root nets, 97 on clknet_0_u_pixel_out.second_clk, and the VDD and VSS rails; 6 shorts on M2 to M4), FLW-0971; cause not found; runs/reports/twelfth-pass-closure.txt"
