@@ -71,6 +71,7 @@ test-early: test-flow
 	exit $$status
 
 # Floorplan and scan targets of every placed level, and the check seen failing on a bad bank
+# and on a top whose chain ends on a synchronizer's first stage
 CHECK_TARGETS = openroad -python -no_init -exit scripts/check_targets.py
 
 test-targets: test-flow
@@ -87,5 +88,14 @@ test-targets: test-flow
 	  echo "FAIL the target check passed a bank with a turned macro, a moved pin and a cut chain"; status=1; \
 	else \
 	  echo "bad bank: the target check failed, as it must ($$(grep -c '^FAIL' $(SIGNOFF_CI)/targets-bad.log) failures)"; \
+	fi; \
+	openroad -python -no_init -exit tests/faults/bad_chain_end.py build/flow/oit_resolver/results/asap7/oit_resolver/3_place/3_place.odb \
+	  $(SIGNOFF_CI)/bad_top.odb > $(SIGNOFF_CI)/bad_top.log 2>&1 || status=1; \
+	$(CHECK_TARGETS) oit_resolver $(SIGNOFF_CI)/bad_top.odb build/flow/oit_resolver/objects/asap7/oit_resolver/3_place/vars.sh \
+	  > $(SIGNOFF_CI)/targets-bad-top.log 2>&1; \
+	if grep -q "^FAIL scan: chain 12 ends on a synchronizer's first stage" $(SIGNOFF_CI)/targets-bad-top.log; then \
+	  echo "bad top: the target check failed on a chain that ends on a synchronizer's first stage, as it must"; \
+	else \
+	  echo "FAIL the target check passed a top whose chain 12 ends on a synchronizer's first stage"; cat $(SIGNOFF_CI)/bad_top.log; status=1; \
 	fi; \
 	exit $$status

@@ -32,7 +32,9 @@ SIDES = {
 PARTITION_ORDER = ["u_bank0", "u_bank1", "u_sort", "u_bank2", "u_bank3"]
 MIRRORED = {"u_bank2", "u_bank3"}
 CHANNEL_MAX_UM = 12.0
-SYNC_FIRST = re.compile(r"stage\\?\[0\\?\]|resample_first")
+# A synchronizer's first stage: the netlist names oit_sync's flop of stage i, bit b, as
+# stage[b][i], so the first stage is stage[b][0]; the reset synchronizers' is resample_first
+SYNC_FIRST = re.compile(r"stage\\?\[\d+\\?\]\\?\[0\\?\]|resample_first")
 
 failures = []
 
