@@ -18,8 +18,23 @@ scan_input = flop.findITerm("SI")
 before = scan_input.getNet()
 after = flop.findITerm("QN").getNet()
 
-# The flop that follows it on the chain takes the scan input from the flop before it
-following = [iterm for iterm in after.getITerms() if iterm.getMTerm().getName() == "SI"]
+# The flop that follows it on the chain, through any buffers, takes the scan input from the
+# flop before it
+def scan_inputs(net, seen):
+    found = []
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if not iterm.isInputSignal() or inst.getName() in seen:
+            continue
+        if iterm.getMTerm().getName() == "SI":
+            found.append(iterm)
+        elif re.match(r"(BUF|HB)", inst.getMaster().getName()):
+            seen.add(inst.getName())
+            found += scan_inputs(inst.findITerm("Y").getNet(), seen)
+    return found
+
+
+following = scan_inputs(after, set())
 if len(following) != 1:
     sys.exit(f"bad_chain_end: {flop.getName()} is followed by {len(following)} scan inputs, not 1")
 following[0].disconnect()
