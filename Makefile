@@ -78,8 +78,8 @@ $(eval $(call level,top,oit_resolver))
 # final stage or its scripts change.
 include eco/stage.mk eco/count.mk
 TOP_FINAL := build/flow/oit_resolver/results/asap7/oit_resolver/closure
-CLOSURE_INPUTS := flow/scripts/strip_repeaters.tcl flow/scripts/clock_eco.tcl flow/scripts/eco_place.tcl eco/eco_stage.tcl eco/stage.mk
-$(eval $(call eco_stage,closure,oit_resolver,flow/scripts/strip_repeaters.tcl flow/scripts/clock_eco.tcl,build/flow/oit_resolver/results/asap7/oit_resolver/6_final,build/flow/oit_resolver/objects/asap7/oit_resolver/6_final/vars.sh,6_final,build/flow/oit_resolver))
+CLOSURE_INPUTS := flow/scripts/strip_repeaters.tcl flow/scripts/clock_eco.tcl flow/scripts/eco_place.tcl eco/eco_stage.tcl eco/hold_route.py eco/stage.mk eco/closure.mk
+include eco/closure.mk
 
 .PHONY: top-closure
 top-closure: top-final

@@ -11,8 +11,9 @@ foreach script $::env(ECO_SCRIPTS) {
 }
 global_route -end_incremental
 
-# With ECO_HOLD_WIRES = 1, only the nets that the edits left without wires are routed, and
-# every other wire stays as it is (eco/hold_route.py, in a session of its own)
+# With ECO_HOLD_WIRES = 1, only the nets that the edits left without wires are routed (and,
+# with ECO_FREE_OVER_NEW = 1, those with wires over a new cell), and every other wire stays
+# as it is (eco/hold_route.py, in a session of its own)
 if {[info exists ::env(ECO_HOLD_WIRES)] && $::env(ECO_HOLD_WIRES) == 1} {
   global_connect
   check_placement

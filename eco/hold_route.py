@@ -9,11 +9,16 @@
 # wires: those whose pins the edits changed. Their wires are then copied, path by path, into the
 # edited database (ECO_UNROUTED.odb), which is written as ECO_OUT_ODB. No other net's wiring
 # changes in that database, since it is never routed.
+# With ECO_FREE_OVER_NEW = 1, the nets whose wires on M1 or M2 lie over a cell that the edits
+# placed lose those wires first and are routed with the changed nets: held, they left the new
+# cells' pins without room (the top's closure stalled at 4 markers so).
 #
 # Environment: ECO_UNROUTED (path without .odb or .def), ECO_OUT_ODB, TECH_LEF, SC_LEF,
-# ADDITIONAL_LEFS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, ECO_THREADS, ECO_RESULTS, and the
+# ADDITIONAL_LEFS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, ECO_THREADS, ECO_RESULTS,
+# ECO_FREE_OVER_NEW, ECO_HOLD_LEFS, and the
 # flow's detailed route settings that eco_stage.tcl also reads (OR_SEED, VIA_IN_PIN_*, ...).
 import os
+import re
 import sys
 
 import odb
@@ -34,11 +39,31 @@ env = os.environ
 unrouted = env["ECO_UNROUTED"]
 openroad.set_thread_count(int(env.get("ECO_THREADS", "4")))
 
+# The LEFs in ECO_HOLD_LEFS take the place of those in ADDITIONAL_LEFS that define the same
+# macros: an ECO that gives a partition a new pin names the partition's new abstract there
+
+
+def macros(path):
+    with open(path) as handle:
+        return set(re.findall(r"^MACRO\s+(\S+)", handle.read(), re.M))
+
+
+replacements = env.get("ECO_HOLD_LEFS", "").split()
+replaced = set().union(*(macros(lef) for lef in replacements)) if replacements else set()
+lefs = env["SC_LEF"].split()
+for lef in env.get("ADDITIONAL_LEFS", "").split():
+    defined = macros(lef)
+    if defined and defined <= replaced:
+        info(983, f"{lef} gives way to ECO_HOLD_LEFS")
+        continue
+    lefs.append(lef)
 tech = Tech()
 tech.readLef(env["TECH_LEF"])
-for lef in env["SC_LEF"].split() + env.get("ADDITIONAL_LEFS", "").split():
+for lef in lefs + replacements:
     tech.readLef(lef)
 design = Design(tech)
+# The thread count set before the design exists does not reach its router
+design.evalTclString(f"set_thread_count {int(env.get('ECO_THREADS', '4'))}")
 design.readDef(unrouted + ".def")
 block = design.getBlock()
 
@@ -50,13 +75,62 @@ def signal_terms(net):
 # The nets to route: signal nets with two or more pins and no wires
 changed = []
 held = 0
+SUPPLY = ("POWER", "GROUND")
 for net in block.getNets():
-    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+    if not net.isSpecial() and net.getSigType() not in SUPPLY and net.getWire() is None \
+            and signal_terms(net) >= 2:
+        changed.append(net.getName())
+
+# With ECO_FREE_OVER_NEW = 1, a net whose wires on M1 or M2, or vias onto them, lie over a
+# cell that the edits placed is routed again too: those wires block the new cell's pin
+# access, and a held wire cannot give way. A new cell is one whose every signal pin is on a
+# net to route. Its nets' old wires are gone, so only other nets' wires lie over it.
+freed = set()
+if env.get("ECO_FREE_OVER_NEW") == "1":
+    to_route = set(changed)
+    boxes = []
+    for inst in block.getInsts():
+        pins = [iterm for iterm in inst.getITerms()
+                if iterm.getSigType() not in SUPPLY and iterm.getNet() is not None]
+        if pins and all(iterm.getNet().getName() in to_route for iterm in pins):
+            box = inst.getBBox()
+            boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    low_layers = ("M1", "M2")
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in SUPPLY or net.getWire() is None:
+            continue
+        itr = odb.dbWirePathItr()
+        itr.begin(net.getWire())
+        path = odb.dbWirePath()
+        part = odb.dbWirePathShape()
+        over = False
+        while not over and itr.getNextPath(path):
+            while not over and itr.getNextShape(part):
+                shape = part.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    if via.getBottomLayer().getName() not in low_layers:
+                        continue
+                    x, y = shape.getViaXY()
+                    area = (x, y, x, y)
+                else:
+                    if shape.getTechLayer().getName() not in low_layers:
+                        continue
+                    area = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                over = any(area[0] <= b[2] and area[2] >= b[0] and area[1] <= b[3] and area[3] >= b[1]
+                           for b in boxes)
+        if over:
+            freed.add(net.getName())
+            odb.dbWire_destroy(net.getWire())
+            changed.append(net.getName())
+    info(982, f"{len(boxes)} new cells; {len(freed)} nets with wires over them are routed again: "
+         + " ".join(sorted(freed)[:20]) + (" ..." if len(freed) > 20 else ""))
+
+for net in block.getNets():
+    if net.isSpecial() or net.getSigType() in SUPPLY:
         continue
     wire = net.getWire()
     if wire is None:
-        if signal_terms(net) >= 2:
-            changed.append(net.getName())
         continue
     # Every shape of the wire becomes a special wire shape
     swire = odb.dbSWire_create(net, "ROUTED")
@@ -142,21 +216,50 @@ def copy_wire(source_net, target_net):
     def remember(new_id):
         junctions[decoder.getJunctionId()] = new_id
 
+    # A path opens with PATH, JUNCTION, SHORT or VWIRE; a non-default rule, if the path has
+    # one, follows as a RULE entry, and the encoder takes it with the path. So each opening
+    # waits for the next entry.
+    opening = None
+
+    def open_path(rule=None):
+        kind, arguments = opening
+        extra = [] if rule is None else [rule]
+        getattr(encoder, kind)(*arguments, *extra)
+
+    def target_rule():
+        rule = decoder.getRule()
+        ndr = rule.getNonDefaultRule()
+        target_ndr = target.findNonDefaultRule(ndr.getName()) if ndr else None
+        layer = target_tech.findLayer(rule.getLayer().getName())
+        found = target_ndr.getLayerRule(layer) if target_ndr and layer else None
+        if found is None:
+            fail(f"{source_net.getName()}: rule {ndr.getName() if ndr else '?'} on "
+                 f"{rule.getLayer().getName()} is missing in the edited database")
+        return found
+
     while True:
         op = decoder.next()
+        if opening is not None:
+            if op == D.RULE:
+                open_path(target_rule())
+                opening = None
+                ops += 1
+                continue
+            open_path()
+            opening = None
         if op == D.END_DECODE:
             break
         ops += 1
         if op == D.PATH:
-            encoder.newPath(layer_of(), decoder.getWireType())
+            opening = ("newPath", [layer_of(), decoder.getWireType()])
         elif op == D.JUNCTION:
-            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
+            opening = ("newPath", [junctions[decoder.getJunctionValue()], decoder.getWireType()])
         elif op == D.SHORT:
-            encoder.newPathShort(junctions[decoder.getJunctionValue()], layer_of(),
-                                 decoder.getWireType())
+            opening = ("newPathShort", [junctions[decoder.getJunctionValue()], layer_of(),
+                                        decoder.getWireType()])
         elif op == D.VWIRE:
-            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], layer_of(),
-                                       decoder.getWireType())
+            opening = ("newPathVirtualWire", [junctions[decoder.getJunctionValue()], layer_of(),
+                                              decoder.getWireType()])
         elif op == D.POINT:
             x, y = decoder.getPoint()
             if fault:
@@ -195,7 +298,7 @@ def copy_wire(source_net, target_net):
                 fail(f"port {decoder.getBTerm().getName()} is missing")
             encoder.addBTerm(term)
         elif op == D.RULE:
-            fail(f"{source_net.getName()}: a non-default rule")
+            fail(f"{source_net.getName()}: a non-default rule that opens no path")
         else:
             fail(f"{source_net.getName()}: wire opcode {op} not handled")
     encoder.end()
@@ -227,6 +330,8 @@ for name in changed:
     target_net = target.findNet(name)
     if target_net is None:
         fail(f"net {name} is missing in the edited database")
+    if name in freed:
+        odb.dbWire_destroy(target_net.getWire())
     copy_wire(block.findNet(name), target_net)
     # The copy must hold the same shapes as the route
     routed, copied = wire_shapes(block.findNet(name)), wire_shapes(target_net)
