@@ -17,8 +17,9 @@
 #      extraction of the routed top (read by the strip repeaters, the closure
 #      stage's first script), and their mean at each corner.
 #   2. The port registers (found as in the flow's step after the tree), and
-#      those more than OIT_PORT_SKEW from the mean at some corner; also the
-#      register clock pins over CLOCK_SLEW_SS at SS.
+#      those more than OIT_PORT_SKEW late of the mean at some corner, or
+#      more than EARLY_REACH early; also the register clock pins over
+#      CLOCK_SLEW_SS at SS.
 #   3. For each of these registers the options are the register alone and
 #      each point of its clock path up to its nearest gate, at most MAX_LEVELS
 #      cells up, below which every port register is late too, no partition is
@@ -26,7 +27,7 @@
 #      option below a gate takes its tap inside that gate's branch, so that
 #      gated registers stay gated; a gate or an ungated option takes an
 #      ungated buffer of the same clock. A register over the slew limit moves
-#      alone and keeps its arrival.
+#      alone and keeps its arrival; an early one moves alone.
 #   4. For each option the tap and number of new BUFx12 stages (0 to
 #      MAX_STAGES, each stage's wire at most SEGMENT_REACH, none only on a
 #      buffer's net within DIRECT_REACH) whose predicted arrival brings its
@@ -80,6 +81,9 @@ set hold_cell_fast 55.0
 set hold_cell_slow 138.0
 set setup_keep 40.0
 set skew_limit $::env(OIT_PORT_SKEW)
+# Early port registers are many (348 beyond OIT_PORT_SKEW on the top of commit 3ce0e39), and
+# sign-off holds them to 50 ps (5% of the period): only those beyond EARLY_REACH move
+set early_reach 45.0
 set held_ports {scan_en test_mode}
 
 set block [ord::get_db_block]
@@ -202,23 +206,28 @@ set port_registers [dict filter $port_registers script {pin one} {dict exists $l
 # Late and early port registers, by their distance from the mean at each corner
 set late {}
 set early 0
+set too_early {}
 set worst_before 0.0
 dict for {pin one} $port_registers {
   set over 0.0
+  set under 0.0
   foreach corner $corners {
     set off [expr {[dict get $latency $pin $corner] - [dict get $mean $corner]}]
     set worst_before [expr {max($worst_before, abs($off))}]
     set over [expr {max($over, $off)}]
+    set under [expr {max($under, -$off)}]
     if {$off < -$skew_limit} {
       incr early
     }
   }
   if {$over > $skew_limit} {
     dict set late $pin $over
+  } elseif {$under > $early_reach} {
+    dict set too_early $pin $under
   }
 }
-utl::info FLW 956 [format "clock ECO: %d registers, mean %.1f ps at SS and %.1f ps at FF; %d port registers, %d late and %d early by more than %.0f ps at some corner, worst %.1f ps off" \
-  [dict size $latency] [dict get $mean slow] [dict get $mean fast] [dict size $port_registers] [dict size $late] $early $skew_limit $worst_before]
+utl::info FLW 956 [format "clock ECO: %d registers, mean %.1f ps at SS and %.1f ps at FF; %d port registers, %d late and %d early by more than %.0f ps at some corner, worst %.1f ps off; %d early by more than %.0f ps" \
+  [dict size $latency] [dict get $mean slow] [dict get $mean fast] [dict size $port_registers] [dict size $late] $early $skew_limit $worst_before [dict size $too_early] $early_reach]
 
 # Register clock pins over the slew limit at SS
 set slow_pins {}
@@ -414,7 +423,7 @@ proc ce_plan {mover domain} {
 # alone.
 set max_levels 4
 set movers {}
-foreach pin [lsort -unique [concat [dict keys $late] [dict keys $slow_pins]]] {
+foreach pin [lsort -unique [concat [dict keys $late] [dict keys $slow_pins] [dict keys $too_early]]] {
   set iterm [ce_iterm_of $pin]
   set gate ""
   set path [ce_path_up $iterm]
@@ -425,7 +434,7 @@ foreach pin [lsort -unique [concat [dict keys $late] [dict keys $slow_pins]]] {
     }
   }
   set options [list $iterm]
-  if {![dict exists $slow_pins $pin]} {
+  if {![dict exists $slow_pins $pin] && ![dict exists $too_early $pin]} {
     set level 0
     foreach cell $path {
       if {(![ce_is_gate $cell] && ![ce_is_buffer $cell]) || [incr level] > $max_levels} {
@@ -466,8 +475,9 @@ foreach pin [lsort -unique [concat [dict keys $late] [dict keys $slow_pins]]] {
     continue
   }
   lassign $chosen option result
-  if {[lindex $result 0] >= [expr {[dict exists $late $pin] ? [dict get $late $pin] : 1e9}]} {
-    utl::warn FLW 958 [format "%s: no tap improves on %.1f ps from the mean; left as it is" $pin [dict get $late $pin]]
+  set now [expr {[dict exists $late $pin] ? [dict get $late $pin] : ([dict exists $too_early $pin] ? [dict get $too_early $pin] : 1e9)}]
+  if {[lindex $result 0] >= $now} {
+    utl::warn FLW 958 [format "%s: no tap improves on %.1f ps from the mean; left as it is" $pin $now]
     continue
   }
   dict set movers $option $chosen
