@@ -14,16 +14,88 @@ global_route -end_incremental
 # With ECO_HOLD_WIRES = 1, only the nets that the edits left without wires are routed (and,
 # with ECO_FREE_OVER_NEW = 1, those with wires over a new cell), and every other wire stays
 # as it is (eco/hold_route.py, in a session of its own)
+# With ECO_CHECK_ROUTE = 1 as well, the router's checker then reads the whole result
+# (eco/check_route.tcl). The held route sees held wires as special ones, and on the closure of
+# commit c202e66 sign-off found 46 markers between held and new wires (corner and end-of-line
+# spacing) that the held route had not. Each held net in a marker with a net that the route
+# made is then routed as well, and the held route starts again from the edited design, at
+# most ECO_CHECK_ROUNDS times. Markers among held nets alone stood in the routed start too
+# (81 on the top's final stage, which sign-off's routing check passed) and are counted only.
 if {[info exists ::env(ECO_HOLD_WIRES)] && $::env(ECO_HOLD_WIRES) == 1} {
   global_connect
   check_placement
   set ::env(ECO_UNROUTED) $::env(ECO_RESULTS)/6_eco_unrouted
   set ::env(ECO_OUT_ODB) $::env(ECO_RESULTS)/6_1_fill.odb
   set ::env(ECO_THREADS) [ord::thread_count]
+  set ::env(ECO_FREE_NETS) $::env(ECO_RESULTS)/6_eco_free_nets.txt
   write_db $::env(ECO_UNROUTED).odb
   write_def $::env(ECO_UNROUTED).def
   write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
-  exec openroad -python -no_init [file join [file dirname [info script]] hold_route.py] >@ stdout 2>@ stderr
+  set here [file dirname [info script]]
+  set check [expr {[info exists ::env(ECO_CHECK_ROUTE)] && $::env(ECO_CHECK_ROUTE) == 1}]
+  set rounds [expr {[info exists ::env(ECO_CHECK_ROUNDS)] ? $::env(ECO_CHECK_ROUNDS) : 4}]
+  set free_nets {}
+  for {set round 1} {1} {incr round} {
+    set handle [open $::env(ECO_FREE_NETS) w]
+    puts -nonewline $handle [join $free_nets \n]
+    close $handle
+    exec openroad -python -no_init [file join $here hold_route.py] >@ stdout 2>@ stderr
+    if {!$check} {
+      break
+    }
+    set report $::env(ECO_RESULTS)/eco_check_route_$round.rpt
+    set ::env(CHECK_ODB) $::env(ECO_OUT_ODB)
+    set ::env(CHECK_OUT) $report
+    exec openroad -no_init -exit -threads [ord::thread_count] [file join $here check_route.tcl] >@ stdout 2>@ stderr
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set handle [open $::env(ECO_OUT_ODB).routed]
+    set routed [split [string trim [read $handle]] \n]
+    close $handle
+    set markers 0
+    set own 0
+    set alone 0
+    set nets {}
+    foreach {all srcs} [regexp -all -inline {violation type:[^\n]*\n\s*srcs:([^\n]*)} $text] {
+      incr markers
+      set names {}
+      foreach {one name} [regexp -all -inline {net:(\S+)} $srcs] {
+        if {$name ni {VDD VSS}} {
+          lappend names $name
+        }
+      }
+      set mine 0
+      set held {}
+      foreach name $names {
+        if {$name in $routed} {
+          incr mine
+        } else {
+          lappend held $name
+        }
+      }
+      if {$mine == 0} {
+        continue
+      }
+      incr own
+      if {$held eq {}} {
+        incr alone
+      }
+      lappend nets {*}$held
+    }
+    set nets [lsort -unique $nets]
+    utl::info FLW 1001 "check of the held route, round $round: $markers markers, $own with a net that it routed ($alone among those nets alone), [llength $nets] held nets in them to route too"
+    if {$nets eq {}} {
+      if {$alone > 0} {
+        utl::warn FLW 1003 "$alone markers lie among the routed nets alone; the held route's own checker passed them, and sign-off's routing check decides ($report)"
+      }
+      break
+    }
+    if {$round >= $rounds} {
+      utl::error FLW 1002 "after $round rounds the held route still leaves $own markers with its nets ($report)"
+    }
+    lappend free_nets {*}$nets
+  }
   file delete $::env(ECO_UNROUTED).odb $::env(ECO_UNROUTED).def
   exit
 }

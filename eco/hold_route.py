@@ -15,7 +15,7 @@
 #
 # Environment: ECO_UNROUTED (path without .odb or .def), ECO_OUT_ODB, TECH_LEF, SC_LEF,
 # ADDITIONAL_LEFS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, ECO_THREADS, ECO_RESULTS,
-# ECO_FREE_OVER_NEW, ECO_HOLD_LEFS, and the
+# ECO_FREE_OVER_NEW, ECO_FREE_NETS, ECO_HOLD_LEFS, and the
 # flow's detailed route settings that eco_stage.tcl also reads (OR_SEED, VIA_IN_PIN_*, ...).
 import os
 import re
@@ -54,7 +54,7 @@ lefs = env["SC_LEF"].split()
 for lef in env.get("ADDITIONAL_LEFS", "").split():
     defined = macros(lef)
     if defined and defined <= replaced:
-        info(983, f"{lef} gives way to ECO_HOLD_LEFS")
+        info(927, f"{lef} gives way to ECO_HOLD_LEFS")
         continue
     lefs.append(lef)
 tech = Tech()
@@ -123,8 +123,26 @@ if env.get("ECO_FREE_OVER_NEW") == "1":
             freed.add(net.getName())
             odb.dbWire_destroy(net.getWire())
             changed.append(net.getName())
-    info(982, f"{len(boxes)} new cells; {len(freed)} nets with wires over them are routed again: "
+    info(926, f"{len(boxes)} new cells; {len(freed)} nets with wires over them are routed again: "
          + " ".join(sorted(freed)[:20]) + (" ..." if len(freed) > 20 else ""))
+
+# ECO_FREE_NETS names a file of nets that a check of an earlier round found in a marker
+# beside a routed net (eco/eco_stage.tcl): they lose their wires and are routed too
+listed = []
+if env.get("ECO_FREE_NETS") and os.path.exists(env["ECO_FREE_NETS"]):
+    with open(env["ECO_FREE_NETS"]) as handle:
+        listed = [line.strip() for line in handle if line.strip()]
+for name in listed:
+    net = block.findNet(name)
+    if net is None:
+        fail(f"net {name} of ECO_FREE_NETS is missing")
+    if net.getWire() is None or name in freed:
+        continue
+    freed.add(name)
+    odb.dbWire_destroy(net.getWire())
+    changed.append(name)
+if listed:
+    info(928, f"{len(listed)} nets of an earlier round's markers are routed again too")
 
 for net in block.getNets():
     if net.isSpecial() or net.getSigType() in SUPPLY:
@@ -340,5 +358,8 @@ for name in changed:
              "or they differ")
 
 odb.write_db(target_db, env["ECO_OUT_ODB"])
+# The nets that this route made, for the stage's check (eco/eco_stage.tcl)
+with open(env["ECO_OUT_ODB"] + ".routed", "w") as handle:
+    handle.write("\n".join(sorted(changed)) + "\n")
 info(981, f"{len(changed)} nets routed and copied, other wiring as it was; "
      f"written {env['ECO_OUT_ODB']}")

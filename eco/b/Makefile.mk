@@ -49,6 +49,7 @@ b-oit_resolver b-oit_resolver-run: export ECO2_BANK_LEF = $(CURDIR)/build/flow/o
 # held (eco/hold_route.py), with the bank's new abstract in place of A's
 b-oit_resolver-run: export ECO_HOLD_WIRES = 1
 b-oit_resolver-run: export ECO_FREE_OVER_NEW = 1
+b-oit_resolver-run: export ECO_CHECK_ROUTE = 1
 b-oit_resolver-run: export ECO_HOLD_LEFS = $(CURDIR)/build/flow/oit_bank/views/b/oit_bank.lef
 
 # Scan shift through B's chains, which the ECOs lengthen; the top links B's bank

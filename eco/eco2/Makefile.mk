@@ -83,4 +83,5 @@ eco2-oit_resolver eco2-oit_resolver-run: export ECO2_BANK_LEF = $(CURDIR)/build/
 # held (eco/hold_route.py), with the bank's new abstract in place of A's
 eco2-oit_resolver-run: export ECO_HOLD_WIRES = 1
 eco2-oit_resolver-run: export ECO_FREE_OVER_NEW = 1
+eco2-oit_resolver-run: export ECO_CHECK_ROUTE = 1
 eco2-oit_resolver-run: export ECO_HOLD_LEFS = $(CURDIR)/build/flow/oit_bank/views/eco2/oit_bank.lef

@@ -559,6 +559,25 @@ proc ce_path_view {moved_insts} {
 }
 set view_before [ce_path_view $moved_insts]
 
+# Input ports' hold on the routed timing before the moves. The flow's constraints count the
+# input delays from the clock pin of the register that stood nearest the mean at the route
+# step; sign-off counts them from the one nearest the mean of the closed top, and on the
+# closure of commit c202e66 it read the quad inputs' hold 12 ps worse than this view
+# (-8.5 ps at FF, against +3.4 ps here before the moves). Each end of an input path under
+# INPUT_HOLD_MARGIN here gets delay cells, as the ends that the moves cut do.
+set input_hold_margin 25.0
+set input_hold {}
+foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs] \
+    -group_path_count 5000 -endpoint_path_count 1 -slack_max $input_hold_margin] {
+  set end_pin [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {![dict exists $input_hold $end_pin] || $slack < [dict get $input_hold $end_pin]} {
+    dict set input_hold $end_pin $slack
+  }
+}
+utl::info FLW 925 [format "%d ends of input paths under %.0f ps of hold at FF before the moves" \
+  [dict size $input_hold] $input_hold_margin]
+
 # The moves: a chain of new stages from the tap, the last beside the mover,
 # the others spread towards the tap (from a gate's output, the first beside
 # the gate). A stage whose place falls on a
@@ -744,6 +763,13 @@ dict for {key slack} $view_after {
 if {$setup_worst ne ""} {
   lassign $setup_worst slack start_pin end_pin old
   utl::info FLW 962 [format "worst setup across the moves: %s -> %s, %.1f ps at SS before, %.1f ps after" $start_pin $end_pin $old $slack]
+}
+dict for {end_pin slack} $input_hold {
+  set cells [expr {int(ceil(($input_hold_margin - $slack) / $hold_cell_fast))}]
+  if {![dict exists $hold_need $end_pin] || [dict get $hold_need $end_pin] < $cells} {
+    dict set hold_need $end_pin $cells
+  }
+  utl::info FLW 962 [format "hold from an input to %s: %.1f ps at FF before the moves" $end_pin $slack]
 }
 set hold_setup {}
 dict for {end_pin cells} $hold_need {
