@@ -16,7 +16,7 @@ global_route -end_incremental
 # as it is (eco/hold_route.py, in a session of its own)
 # With ECO_CHECK_ROUTE = 1 as well, the router's checker then reads the whole result
 # (eco/check_route.tcl). The held route sees held wires as special ones, and on the closure of
-# commit c202e66 sign-off found 46 markers between held and new wires (corner and end-of-line
+# commit 5eaf36f sign-off found 46 markers between held and new wires (corner and end-of-line
 # spacing) that the held route had not. Each held net in a marker with a net that the route
 # made is then routed as well, and the held route starts again from the edited design, at
 # most ECO_CHECK_ROUNDS times. Markers among held nets alone stood in the routed start too

@@ -108,3 +108,13 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-26-ring-function-1,3ce0e39,oit_resolver,function checks (ring node change),,,,,,,,,"signoff run signoff/oit_resolver.toml --only lock,design,bench,coverage,mutants -j 4 on the working tree of 3ce0e39 (ring node with answer_error also while pending or response_waiting, ring run with 16 new ID cases): lock, design, bench (15 of 15), coverage and mutants PASS; SIGNOFF PARTIAL as --only leaves the rest out. Before the change, scripts/run_bench.sh +test=ring with the new cases failed at W = 16 and W = 8 (all 16 new cases, 'got 20004f495401, expected the error response 600000000000' and the like); after it, PASS at both widths. Width 8 by hand as in width-8-bench.rst, no make target"
 2026-12-26-release-8,3ce0e39,all (A and B),clean make signoff (stopped at the top's closure),,,,,,,,,"new machine, build folder empty: clean clone at 3ce0e39 (ring node change), make -j2 bank-final sort-final from 14:22 UTC (bank to GDS 65 min, sorter about 2 h), then ECO 1's, ECO 2's and B's bank stages (0 markers each), then make signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record from 16:25 UTC, wall time 1 h 59 min: SIGNOFF PASS at oit_bank (setup +44.10 ps, hold +4.39 ps), oit_sort (+3.42, +5.35) and B's bank (+43.82, +4.28); four-state, eco-count-fault, b-bank-views and b-synth PASS; the new top routed (detailed route 1 h 22 min; the flow's own last view setup -6.0 ps, hold +2.2 ps, 17 slew misses), then its closure stage stopped in detailed routing on DRT-1231 (u_bridge_core.u_request_sync.stage[0][0]/SI, no access point); 12 steps NOT RUN (A's top sign-off and its checks, B's top stage and all after it); runs/signoff.csv not committed from it; see twelfth-pass.rst"
 2026-12-26-closure-2,c47a166,oit_resolver,closure stage again (clean clone),,,,,253,,,,"make top-closure in the same clone at c47a166 (the ECO stage frees the net of a pin without access point and routes again): 57 strip repeaters, 2 clock moves with 5 clock buffers and delay cells; DRT-1231 on the same pin, net4182's wires destroyed, route again from 1800 violations; stalled at 253 markers through 64 optimization iterations (247 metal spacing on M1 and M2 between clock root nets, 97 on clknet_0_u_pixel_out.second_clk, and the VDD and VSS rails; 6 shorts on M2 to M4), FLW-0971; cause not found; runs/reports/twelfth-pass-closure.txt"
+2026-12-26-closure-probe-1,c47a166,oit_resolver,"closure edits, whole-top detailed route cut at 2 iterations (scratch)",,,,,,,,,"the closure's edits (57 strip repeaters, 2 clock moves) written before routing from the clean clone's routed top of 3ce0e39, then detailed_route with the flow's settings and -droute_end_iter 2 at 6 threads: iteration 0 left 1547 markers; iteration 1 stopped on DRT-1231 at u_request_sync.stage[0][0]/SI at 60% with 253 markers; the cells within 2 um of that pin stand as in the routed start; see thirteenth-pass.rst"
+2026-12-26-closure-3,c47a166,oit_resolver,closure with the held route (no freeing),,,,,4,,,,"ECO_HOLD_WIRES=1 make closure-oit_resolver-run in the clean clone from 20:13 UTC: 123 nets routed in the scratch session, the rest held; markers 1716, 201, 68, then 4 through the 13th iteration; stopped by hand, so its report was not written; the router ran on one thread (the thread count did not reach it); wires of 113 held nets lay over the 62 new cells on M1 and M2"
+2026-12-26-closure-hold-1,c202e66,oit_resolver,held route on closure-3's edits (scratch h2),,,,,0,,,,"eco/hold_route.py with ECO_FREE_OVER_NEW=1 at 8 threads on closure-3's unrouted edits: 63 new cells, 102 nets with wires over them freed, 225 nets routed, markers 1779, 262, 64, 0 in four iterations, wires copied into the edited database; about 6 minutes"
+2026-12-26-closure-dry-1,5eaf36f,oit_resolver,closure edits only (scratch r2),,,,,,,,,"the closure's scripts up to global_route -end_incremental, no route: the clock ECO with early port registers makes 9 moves (7 early registers, each predicted within 2 ps of the mean); port registers then at most 42.4 ps from the mean at SS, 51.8 ps before the change; 10 ends get HB4xp67 cells"
+2026-12-26-release-9,5eaf36f,all (A and B),clean make signoff (stopped at the top's sign-off),,,-8.45,,46,,,,"same clean clone, make signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record from 21:29 UTC with the flow stages kept by their stamps: SIGNOFF PASS at oit_bank (setup +44.10 ps, hold +4.39 ps) and oit_sort (+3.42, +5.35); the closure (held route) routed 280 nets to 0 markers in six iterations (57 strip repeaters, 9 clock moves with 23 clock buffers and delay cells, 127 nets freed over 82 new cells); the top's sign-off: 23 checks PASS (clocks, lvs and ir among them), FAIL crossings (chain 12 ends on u_request_sync.stage[0][1]), FAIL slack (hold at FF -8.45 ps, 22 quad input ends), FAIL routing (46 markers between held and new wires); stopped at 22:47 UTC while its drc ran; runs/reports/thirteenth-pass-signoff.txt"
+2026-12-26-route-check-1,5eaf36f,oit_resolver,router's checker on the whole top (scratch),,,,,127,,,,"drt::check_drc at 8 threads on release-9's closed top: 127 markers (60 LEF58 end-of-line keep-out, 42 corner spacing, 12 end-of-line spacing, 10 metal spacing, 3 min width) in 204 s, about 20 GB; on the routed start of the flow (6_final) 81 markers in 285 s"
+2026-12-26-closure-dry-2,94db189,oit_resolver,closure edits only (scratch r3),,,,,,,,,"chain_end.tcl, strip repeaters and clock ECO up to global_route -end_incremental: chain 12 ends on read_data[4] instead of u_request_sync.stage[0][1]; read_data[4] moves +44 ps as an early port register; 57 input ends under 25 ps of hold at FF; 66 ends get HB4xp67 cells, input ends' setup 259 to 272 ps at SS before the cell"
+2026-12-26-release-10,94db189,all (A and B),clean make signoff (stopped at the top's closure),,,,,78,,,,"same clean clone from 22:47 UTC: SIGNOFF PASS at oit_bank (+44.10, +4.39 ps) and oit_sort (+3.42, +5.35 ps), ECO 1's and ECO 2's bank stages PASS; the closure made its edits (chain 12 end moved, 57 strip repeaters, 57 input ends, 9 clock moves with 78 clock buffers and delay cells, 138 new cells freeing 225 nets) and ran four held-route rounds, each 0 markers in its scratch session; the router's check then read 168, 157, 131 and 151 markers, of them 92, 84, 58 and 78 with a net that the route made; FLW-1002 after round 4; stopped at 23:49 UTC"
+2026-12-26-closure-probe-2,94db189,oit_resolver,whole-top route without fill and decap cells (scratch),,,,,,,,,"closure-dry-2's edits with all 105105 fill and decap cells removed, detailed_route at 6 threads: iteration 0 1801 markers (1547 with the cells, probe-1), iteration 1 at 40% 1379 (253 at 60% with the cells); stopped"
+2026-12-26-ci-1,5eaf36f,all,CI on a clean clone,,,,,,,,,".ci/run with an empty HOME on a clean clone of 5eaf36f at nice 19 beside release-9, about 47 minutes: test: 5 passed, 0 failed; the target check passed on the three placed levels and failed on the bad bank (5 failures) and on the bad top (chain 12 on the request synchronizer's first stage)"

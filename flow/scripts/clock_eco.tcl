@@ -562,7 +562,7 @@ set view_before [ce_path_view $moved_insts]
 # Input ports' hold on the routed timing before the moves. The flow's constraints count the
 # input delays from the clock pin of the register that stood nearest the mean at the route
 # step; sign-off counts them from the one nearest the mean of the closed top, and on the
-# closure of commit c202e66 it read the quad inputs' hold 12 ps worse than this view
+# closure of commit 5eaf36f it read the quad inputs' hold 12 ps worse than this view
 # (-8.5 ps at FF, against +3.4 ps here before the moves). Each end of an input path under
 # INPUT_HOLD_MARGIN here gets delay cells, as the ends that the moves cut do.
 set input_hold_margin 25.0
