@@ -1,10 +1,8 @@
 # The top's closure stage (Makefile, top-closure), on the top's routed final stage
-# It routes only the nets that the edits changed, and the nets whose wires on M1 and M2 lie
-# over a new cell, and holds every other wire (eco/hold_route.py). A route of the whole top
-# from its guides stalled on the top of commit 3ce0e39 at 253 markers, most of them clock
-# root nets against the rails, which no edit had touched. The router's checker then reads the
-# whole result, and the held nets in markers beside the new wires are routed too (eco_stage.tcl).
+# Every signal net loses its wires and keeps its guides, and the whole top is routed again
+# (eco/eco_stage.tcl, ECO_REROUTE_ALL). Started from the routed wires, the route of the new
+# top (commit 3ce0e39) stalled at 253 markers, most of them clock root nets against the rails.
+# The route that holds every other wire (eco/hold_route.py, ECO_HOLD_WIRES) left end-of-line
+# and corner spacing markers against the held wires, which its scratch session does not see.
 $(eval $(call eco_stage,closure,oit_resolver,flow/scripts/chain_end.tcl flow/scripts/strip_repeaters.tcl flow/scripts/clock_eco.tcl,build/flow/oit_resolver/results/asap7/oit_resolver/6_final,build/flow/oit_resolver/objects/asap7/oit_resolver/6_final/vars.sh,6_final,build/flow/oit_resolver))
-closure-oit_resolver-run: export ECO_HOLD_WIRES = 1
-closure-oit_resolver-run: export ECO_FREE_OVER_NEW = 1
-closure-oit_resolver-run: export ECO_CHECK_ROUTE = 1
+closure-oit_resolver-run: export ECO_REROUTE_ALL = 1

@@ -110,6 +110,22 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 
+# With ECO_REROUTE_ALL = 1, every signal net loses its wires and keeps its guides, so that the
+# route starts from the guides alone, as the flow's route step did. Started from the routed
+# wires, the whole-top route of the new top stalled (2026-12-26-closure-2); from the guides
+# alone, the same edits routed to 0 markers in five iterations (2026-12-26-closure-probe-3).
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  utl::info FLW 1004 "the wires of $cleared nets go; the route starts from their guides"
+}
+
 # The router can stop on a pin that the ECO did not touch, with no access point (DRT-1231),
 # beside wiring that it keeps. The pin's net then loses its wires, keeps its guides, and the
 # route starts again.

@@ -185,8 +185,8 @@ What is open
   clock root nets against the rails, for a cause not found. The held route leaves markers
   against held wires, which its scratch session does not see. Next steps:
   - find why the whole-top route of the routed start stalls where the flow's own route did
-    not. One thing to read is whether the routed start still holds the unchanged nets'
-    guides;
+    not. Missing guides are not the cause: the routed start and the closure's edits hold
+    guides for every signal net but one (10,862 of 10,863 after the edits);
   - or give the held route a way to see held wires as ordinary wires.
 - A's top sign-off, its own checks, B's top stage (now on the held route, never run on this
   top) and everything after it were not run. ``make signoff-eco`` was not run.
