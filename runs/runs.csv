@@ -118,3 +118,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-26-release-10,94db189,all (A and B),clean make signoff (stopped at the top's closure),,,,,78,,,,"same clean clone from 22:47 UTC: SIGNOFF PASS at oit_bank (+44.10, +4.39 ps) and oit_sort (+3.42, +5.35 ps), ECO 1's and ECO 2's bank stages PASS; the closure made its edits (chain 12 end moved, 57 strip repeaters, 57 input ends, 9 clock moves with 78 clock buffers and delay cells, 138 new cells freeing 225 nets) and ran four held-route rounds, each 0 markers in its scratch session; the router's check then read 168, 157, 131 and 151 markers, of them 92, 84, 58 and 78 with a net that the route made; FLW-1002 after round 4; stopped at 23:49 UTC"
 2026-12-26-closure-probe-2,94db189,oit_resolver,whole-top route without fill and decap cells (scratch),,,,,,,,,"closure-dry-2's edits with all 105105 fill and decap cells removed, detailed_route at 6 threads: iteration 0 1801 markers (1547 with the cells, probe-1), iteration 1 at 40% 1379 (253 at 60% with the cells); stopped"
 2026-12-26-ci-1,5eaf36f,all,CI on a clean clone,,,,,,,,,".ci/run with an empty HOME on a clean clone of 5eaf36f at nice 19 beside release-9, about 47 minutes: test: 5 passed, 0 failed; the target check passed on the three placed levels and failed on the bad bank (5 failures) and on the bad top (chain 12 on the request synchronizer's first stage)"
+2026-12-26-closure-probe-3,94db189,oit_resolver,whole-top route from the guides alone (scratch),,,,,0,,,,"closure-dry-2's edits with the wires of all 10666 signal nets destroyed and their guides kept, detailed_route with the flow's settings at 12 threads: markers 3139, 366, 187, 7, 0 in five iterations, about 17 minutes (the flow's own route of this top: 2880, 336, 128, 4, 1, 1, 0); the probe was stopped in post processing"

@@ -1,5 +1,5 @@
-Thirteenth pass: CI's target check mended; the new top's closure still open
-============================================================================
+Thirteenth pass: CI's target check mended; the new top routes, not yet signed off
+==================================================================================
 
 The twelfth pass left the new top (the ring node of commit 3ce0e39) unclosed: its closure
 stage stalled in detailed routing. The last stop's CI run also failed. This pass mended
@@ -169,6 +169,44 @@ Iteration 0 left 1,801 markers, against 1,547 with the cells, and iteration 1 st
 1,379 at 40%, against 253 at 60% with them. So that is not the cure, and the probe was
 stopped.
 
+Routing from the guides alone
+-----------------------------
+
+The sign-off tool's closing notes give one more cure for an ECO route on a routed block:
+destroy every wire and keep the guides. A probe did that on the closure's edits
+(2026-12-26-closure-probe-3, 94db189's scripts, 12 threads). It destroyed the wires of
+10,666 signal nets and ran the router with the flow's settings. The markers went 3,139,
+366, 187, 7 and 0 in five iterations, in about 17 minutes. The flow's own route of this top
+went 2,880, 336, 128, 4, 1, 1 and 0. Started from the routed wires, the same route had
+stalled. Why the start from routed wires stalls was not found.
+
+Commit 8d810f1 gives the ECO stage ``ECO_REROUTE_ALL = 1``, which does the same, and the
+closure now sets it in place of the held route. B's and ECO 2's top stages keep the held
+route with its check (``ECO_HOLD_WIRES``, ``ECO_CHECK_ROUTE``), which has not run on this
+top. ``make top-closure`` then ran in the clone at 8d810f1 (2026-12-26-closure-11). It made
+the same edits as release-10 and destroyed the wires of 10,666 nets. The route went 3,139,
+366, 187, 7 and 0 markers, the same as the probe. The final report and GDS followed; the
+stage took about 25 minutes at eight threads.
+
+On that top, from 00:47 UTC:
+
+- ``make targets-final`` passed: floorplan, scan, cells and wiring.
+- ``make scan-shift`` failed on chain 12 alone::
+
+      chain 12 core_clk length 1754 as sent buffers 1270 inverters 0 FAIL trace: u_bridge_core.read_data\[4\]$_SDFFCE_PN0P_/SI is driven from pin u_bridge_core.u_request_sync.stage\[0\]\[1\]$_SDFF_PP0_/QN, not from pin u_bridge_core.read_data\[0\]$_SDFFCE_PN0P_/QN
+
+  The check follows the chain list that the stitch wrote at placement. ``chain_end.tcl``
+  swaps two flops on the chain and does not write a new list, so the new order of chain 12
+  has not been shift-simulated.
+- ``signoff run signoff/oit_resolver.toml -j 14 --record`` (2026-12-26-closure-11-signoff)
+  passed lock to crossings, clocks and the rest that had reported by the time of landing,
+  but **slack** failed on one end. The check was setup at SS, -1.25 ps, ``quad_depth[10]``
+  to ``u_input.g_near[0].entry[42]/D``, 1 of 4,935 ends. Sign-off's reference register for
+  the port delays is now ``u_bridge_core.read_data[4]``, at 583.9 ps. That is the flop that
+  ``chain_end.tcl`` made a port register and the clock ECO moved to the mean. The path
+  carries two delay cells from the flow's hold repair (140 and 170 ps at SS), and none
+  from the closure.
+
 CI at 5eaf36f
 -------------
 
@@ -181,13 +219,18 @@ which CI does not run, plus the records and the README.
 What is open
 ------------
 
-- **Neither revision's new top is closed or signed off.** The whole-top route stalls on
-  clock root nets against the rails, for a cause not found. The held route leaves markers
-  against held wires, which its scratch session does not see. Next steps:
-  - find why the whole-top route of the routed start stalls where the flow's own route did
-    not. Missing guides are not the cause: the routed start and the closure's edits hold
-    guides for every signal net but one (10,862 of 10,863 after the edits);
-  - or give the held route a way to see held wires as ordinary wires.
+- **Neither revision's new top is signed off.** A's closure routes clean from the guides
+  alone. Its sign-off missed setup by 1.25 ps on one quad input end, and the scan shift
+  check reads the stitch's chain list, which ``chain_end.tcl`` does not update. Next steps:
+  - have ``chain_end.tcl`` write the closed top's chain list, and the scan shift read it;
+  - give the input ends' hold and setup one reference: the closure's delay cells and the
+    flow's own ones are sized against different reference registers. One end now misses
+    setup where sign-off's reference is the moved chain end;
+  - B's and ECO 2's top stages on the new closure.
+- Why a route that starts from the routed wires stalls was not found. Missing guides are
+  not the cause: the routed start and the closure's edits hold guides for every signal net
+  but one (10,862 of 10,863 after the edits). The held route leaves markers against held
+  wires, which its scratch session does not see.
 - A's top sign-off, its own checks, B's top stage (now on the held route, never run on this
   top) and everything after it were not run. ``make signoff-eco`` was not run.
 - The chain stitch still lets a chain end on a synchronizer stage that is not the first.
