@@ -119,3 +119,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-26-closure-probe-2,94db189,oit_resolver,whole-top route without fill and decap cells (scratch),,,,,,,,,"closure-dry-2's edits with all 105105 fill and decap cells removed, detailed_route at 6 threads: iteration 0 1801 markers (1547 with the cells, probe-1), iteration 1 at 40% 1379 (253 at 60% with the cells); stopped"
 2026-12-26-ci-1,5eaf36f,all,CI on a clean clone,,,,,,,,,".ci/run with an empty HOME on a clean clone of 5eaf36f at nice 19 beside release-9, about 47 minutes: test: 5 passed, 0 failed; the target check passed on the three placed levels and failed on the bad bank (5 failures) and on the bad top (chain 12 on the request synchronizer's first stage)"
 2026-12-26-closure-probe-3,94db189,oit_resolver,whole-top route from the guides alone (scratch),,,,,0,,,,"closure-dry-2's edits with the wires of all 10666 signal nets destroyed and their guides kept, detailed_route with the flow's settings at 12 threads: markers 3139, 366, 187, 7, 0 in five iterations, about 17 minutes (the flow's own route of this top: 2880, 336, 128, 4, 1, 1, 0); the probe was stopped in post processing"
+2026-12-26-closure-11,8d810f1,oit_resolver,make top-closure (clean clone),,,,,0,,,,"make top-closure at 8d810f1 from 00:07 UTC: chain 12's end moved from u_request_sync.stage[0][1] to read_data[4], 57 strip repeaters, 57 input ends under 25 ps of hold, 9 clock moves with 78 clock buffers and delay cells; the wires of 10666 signal nets destroyed, guides kept; route 3139, 366, 187, 7, 0 markers; final report and GDS; about 25 minutes at 8 threads; then make targets-final PASS and make scan-shift FAIL on chain 12 (the chain list that it reads is the stitch's, which chain_end.tcl does not rewrite)"
+2026-12-26-closure-11-signoff,8d810f1,oit_resolver,signoff run on the new top's closure,-1.25,,1.54,,0,1499.1,90965,,"signoff run signoff/oit_resolver.toml -j 14 --record in the clone, 00:47 to 01:21 UTC: SIGNOFF FAIL oit_resolver (not signed off): 28 passed (crossings, clocks, routing, drc, lvs, ir, levels and goals among them); failed: slack, setup/func/SS -1.247 ps on quad_depth[10] to u_input.g_near[0].entry[42]/D, 1 of 4935 ends; the port delays count from u_bridge_core.read_data[4] (583.9 ps at SS), the chain end that the closure moved to the mean; hold +1.54 ps (estimate); runs/reports/thirteenth-pass-closure-11.txt"

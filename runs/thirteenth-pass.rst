@@ -198,14 +198,16 @@ On that top, from 00:47 UTC:
   The check follows the chain list that the stitch wrote at placement. ``chain_end.tcl``
   swaps two flops on the chain and does not write a new list, so the new order of chain 12
   has not been shift-simulated.
-- ``signoff run signoff/oit_resolver.toml -j 14 --record`` (2026-12-26-closure-11-signoff)
-  passed lock to crossings, clocks and the rest that had reported by the time of landing,
-  but **slack** failed on one end. The check was setup at SS, -1.25 ps, ``quad_depth[10]``
+- ``signoff run signoff/oit_resolver.toml -j 14 --record`` (2026-12-26-closure-11-signoff,
+  00:47 to 01:21 UTC) gave ``SIGNOFF FAIL oit_resolver (not signed off): 28 passed;
+  failed: slack``. It passed crossings, clocks, routing, DRC, LVS, IR, levels and goals
+  (runs/reports/thirteenth-pass-closure-11.txt). Hold is +1.54 ps (estimate). The one
+  failure is one end: The check was setup at SS, -1.25 ps, ``quad_depth[10]``
   to ``u_input.g_near[0].entry[42]/D``, 1 of 4,935 ends. Sign-off's reference register for
   the port delays is now ``u_bridge_core.read_data[4]``, at 583.9 ps. That is the flop that
   ``chain_end.tcl`` made a port register and the clock ECO moved to the mean. The path
   carries two delay cells from the flow's hold repair (140 and 170 ps at SS), and none
-  from the closure.
+  from the closure. There was no time left in the session for a new closure and sign-off.
 
 CI at 5eaf36f
 -------------
@@ -220,7 +222,7 @@ What is open
 ------------
 
 - **Neither revision's new top is signed off.** A's closure routes clean from the guides
-  alone. Its sign-off missed setup by 1.25 ps on one quad input end, and the scan shift
+  alone. Its sign-off passed 28 checks and missed setup by 1.25 ps on one quad input end, and the scan shift
   check reads the stitch's chain list, which ``chain_end.tcl`` does not update. Next steps:
   - have ``chain_end.tcl`` write the closed top's chain list, and the scan shift read it;
   - give the input ends' hold and setup one reference: the closure's delay cells and the
