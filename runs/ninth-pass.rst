@@ -40,7 +40,7 @@ after each copy would show a patch read wrongly.
 Only ECO 2's bank stage sets the option (``eco/eco2/Makefile.mk``), because only its
 configuration holds layers. In 2026-12-25-eco2-bank-hold-1 the stage held 9,687 nets. It
 routed the 7 nets whose pins changed (the clock leaf, a scan enable branch, the chain net,
-the drop event and the strobe's three nets) with 0 markers, in 10 minutes at four threads.
+the drop event and the strobe's three nets) with 0 markers, in 10 minutes; the stage asked for four threads, but its router ran on one (thirteenth pass).
 The bank's own sign-off run (2026-12-25-eco2-bank-signoff-2, ``--record``) then passed,
 frozen layers included::
 
