@@ -7,8 +7,9 @@ SCAN_FAULT := build/checks/scan-fault
 .PHONY: scan-shift scan-shift-bank scan-shift-sort scan-shift-top scan-shift-fault four-state four-state-fault
 
 # One level after another, since each build takes two threads
-# The routed top is the closure ECO's result (TOP_FINAL, in the Makefile); its chains are the flow's
-SCAN_TOP_ODB = $(if $(filter 6_final,$(SCAN_STAGE)),--odb $(TOP_FINAL)/6_final.odb)
+# The routed top is the closure ECO's result (TOP_FINAL, in the Makefile), with the chain list
+# that the closure writes (flow/scripts/chain_end.tcl)
+SCAN_TOP_ODB = $(if $(filter 6_final,$(SCAN_STAGE)),--odb $(TOP_FINAL)/6_final.odb --chains $(TOP_FINAL)/scan_chains.txt)
 
 scan-shift:
 	@status=0; \

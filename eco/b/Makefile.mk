@@ -45,12 +45,10 @@ b-bank-views:
 B_TOP_FLOW := ADDITIONAL_GDS="$(CURDIR)/build/eco/b/oit_bank/6_final.gds $(CURDIR)/build/flow/oit_sort/results/asap7/oit_sort/base/6_final.gds"
 $(eval $(call eco_stage,b,oit_resolver,eco/eco2/top.tcl,$(TOP_FINAL),build/flow/oit_resolver/objects/asap7/oit_resolver/6_final/vars.sh,b,,$(B_TOP_FLOW),build/flow/oit_resolver/stamps/6_final/closure build/eco/b/oit_bank.stamp))
 b-oit_resolver b-oit_resolver-run: export ECO2_BANK_LEF = $(CURDIR)/build/flow/oit_bank/views/b/oit_bank.lef
-# Only the changed nets and those with wires over a new cell are routed; every other wire is
-# held (eco/hold_route.py), with the bank's new abstract in place of A's
-b-oit_resolver-run: export ECO_HOLD_WIRES = 1
-b-oit_resolver-run: export ECO_FREE_OVER_NEW = 1
-b-oit_resolver-run: export ECO_CHECK_ROUTE = 1
-b-oit_resolver-run: export ECO_HOLD_LEFS = $(CURDIR)/build/flow/oit_bank/views/b/oit_bank.lef
+# Every signal net loses its wires and keeps its guides, and the whole top is routed again, as
+# in A's closure (eco/eco_stage.tcl, ECO_REROUTE_ALL). The held route (eco/hold_route.py) did
+# not settle on A's closure: 92, 84, 58 and 78 markers beside its new wires in four rounds.
+b-oit_resolver-run: export ECO_REROUTE_ALL = 1
 
 # Scan shift through B's chains, which the ECOs lengthen; the top links B's bank
 b-scan-shift:

@@ -79,9 +79,7 @@ eco2-bank-views:
 ECO2_TOP_FLOW := ADDITIONAL_GDS="$(CURDIR)/build/eco/eco2/oit_bank/6_final.gds $(CURDIR)/build/flow/oit_sort/results/asap7/oit_sort/base/6_final.gds"
 $(eval $(call eco_stage,eco2,oit_resolver,eco/eco2/top.tcl,$(TOP_FINAL),build/flow/oit_resolver/objects/asap7/oit_resolver/6_final/vars.sh,eco2,,$(ECO2_TOP_FLOW),build/flow/oit_resolver/stamps/6_final/closure build/eco/eco2/oit_bank.stamp))
 eco2-oit_resolver eco2-oit_resolver-run: export ECO2_BANK_LEF = $(CURDIR)/build/flow/oit_bank/views/eco2/oit_bank.lef
-# Only the changed nets and those with wires over a new cell are routed; every other wire is
-# held (eco/hold_route.py), with the bank's new abstract in place of A's
-eco2-oit_resolver-run: export ECO_HOLD_WIRES = 1
-eco2-oit_resolver-run: export ECO_FREE_OVER_NEW = 1
-eco2-oit_resolver-run: export ECO_CHECK_ROUTE = 1
-eco2-oit_resolver-run: export ECO_HOLD_LEFS = $(CURDIR)/build/flow/oit_bank/views/eco2/oit_bank.lef
+# Every signal net loses its wires and keeps its guides, and the whole top is routed again, as
+# in A's closure (eco/eco_stage.tcl, ECO_REROUTE_ALL). The held route (eco/hold_route.py) did
+# not settle on A's closure: 92, 84, 58 and 78 markers beside its new wires in four rounds.
+eco2-oit_resolver-run: export ECO_REROUTE_ALL = 1

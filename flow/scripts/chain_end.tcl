@@ -9,6 +9,10 @@
 # them and towards the port stay where they are. The flop before it then drives the port.
 # The nets whose pins change lose their wires, and the ECO stage routes them again.
 #
+# The chain list that the stitch wrote (REPORTS_DIR of the routed start) is written again
+# beside the stage's results (ECO_RESULTS/scan_chains.txt) with each such pair in its new order,
+# for the scan shift check of the closed top (scripts/scan/scan_shift.py --chains).
+#
 # Stages are known by name, as the target check (scripts/check_targets.py) knows them:
 # oit_sync's flop of stage i, bit b, is stage[b][i], and the reset synchronizers' first
 # stage is resample_first.
@@ -67,6 +71,7 @@ proc chain_end_touch {net} {
 }
 
 set swapped 0
+set ::chain_end_pairs {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
     continue
@@ -125,6 +130,7 @@ foreach bterm [$block getBTerms] {
     $out_element connect $previous_qn
   }
   incr swapped
+  dict set ::chain_end_pairs $chain [list [$previous getName] [$last getName]]
   utl::info FLW 936 "chain $chain ended on [$last getName]; it trades places with [$previous getName], which now ends the chain"
 }
 
@@ -135,3 +141,50 @@ foreach name [lsort -unique $::chain_end_touched] {
   }
 }
 utl::info FLW 939 "$swapped chain ends moved off a synchronizer stage, [llength [lsort -unique $::chain_end_touched]] nets to route"
+
+# The chain list: the stitch's, with each moved pair in its new order. A pair that is not the
+# last two flops of its chain in that list stops the stage.
+set source_list [file join $::env(REPORTS_DIR) scan_chains.txt]
+if {![file exists $source_list]} {
+  utl::error FLW 1005 "no chain list $source_list from the stitch"
+}
+set handle [open $source_list]
+set lines [split [string trimright [read $handle] \n] \n]
+close $handle
+set chain ""
+set own {}
+foreach line $lines {
+  if {[regexp {^chain (\d+) clock \S+ length \d+$} $line -> chain]} {
+    dict set own $chain {}
+  } elseif {[regexp {^chain \d+ partition } $line]} {
+    set chain ""
+  } elseif {$chain ne "" && [regexp {^  (\S+)$} $line -> name]} {
+    dict lappend own $chain $name
+  } else {
+    utl::error FLW 1005 "$source_list: unparsed line '$line'"
+  }
+}
+dict for {chain pair} $::chain_end_pairs {
+  if {![dict exists $own $chain] || [lrange [dict get $own $chain] end-1 end] ne $pair} {
+    utl::error FLW 1005 "chain $chain of $source_list does not end on [join $pair {, }]"
+  }
+}
+set handle [open [file join $::env(ECO_RESULTS) scan_chains.txt] w]
+set chain ""
+set index 0
+foreach line $lines {
+  if {[regexp {^chain (\d+) clock } $line -> chain]} {
+    set index 0
+    set length [llength [dict get $own $chain]]
+  } elseif {[regexp {^chain \d+ partition } $line]} {
+    set chain ""
+  } elseif {$chain ne "" && [dict exists $::chain_end_pairs $chain] && $index >= $length - 2} {
+    set line "  [lindex [dict get $::chain_end_pairs $chain] [expr {$length - 1 - $index}]]"
+  }
+  if {$chain ne "" && [string match "  *" $line]} {
+    incr index
+  }
+  puts $handle $line
+}
+close $handle
+utl::info FLW 1006 "chain list with [dict size $::chain_end_pairs] reordered chain ends: [file join $::env(ECO_RESULTS) scan_chains.txt]"
