@@ -73,7 +73,8 @@ $(eval $(call level,top,oit_resolver))
 
 # Closure ECO on the routed top: chain ends off synchronizer stages
 # (flow/scripts/chain_end.tcl), repeaters half-way along the return nets that detour
-# through the strips (flow/scripts/strip_repeaters.tcl), then new clock branches for
+# through the strips (flow/scripts/strip_repeaters.tcl), a buffer of its own at each
+# partition clock pin that hangs on a long wire (flow/scripts/partition_clock.tcl), then new clock branches for
 # the port registers that the tree left late or early, and delay cells where hold is thin
 # (flow/scripts/clock_eco.tcl), then faster delay cells on input paths that sign-off's port
 # reference leaves short of setup (flow/scripts/port_setup.tcl), in the top's
@@ -81,7 +82,7 @@ $(eval $(call level,top,oit_resolver))
 # final stage or its scripts change.
 include eco/stage.mk eco/count.mk
 TOP_FINAL := build/flow/oit_resolver/results/asap7/oit_resolver/closure
-CLOSURE_INPUTS := flow/scripts/chain_end.tcl flow/scripts/strip_repeaters.tcl flow/scripts/clock_eco.tcl flow/scripts/port_setup.tcl flow/scripts/eco_place.tcl eco/eco_stage.tcl eco/hold_route.py eco/check_route.tcl eco/stage.mk eco/closure.mk
+CLOSURE_INPUTS := flow/scripts/chain_end.tcl flow/scripts/strip_repeaters.tcl flow/scripts/partition_clock.tcl flow/scripts/clock_eco.tcl flow/scripts/port_setup.tcl flow/scripts/eco_place.tcl eco/eco_stage.tcl eco/hold_route.py eco/check_route.tcl eco/stage.mk eco/closure.mk
 include eco/closure.mk
 
 .PHONY: top-closure

@@ -121,3 +121,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_are
 2026-12-26-closure-probe-3,94db189,oit_resolver,whole-top route from the guides alone (scratch),,,,,0,,,,"closure-dry-2's edits with the wires of all 10666 signal nets destroyed and their guides kept, detailed_route with the flow's settings at 12 threads: markers 3139, 366, 187, 7, 0 in five iterations, about 17 minutes (the flow's own route of this top: 2880, 336, 128, 4, 1, 1, 0); the probe was stopped in post processing"
 2026-12-26-closure-11,8d810f1,oit_resolver,make top-closure (clean clone),,,,,0,,,,"make top-closure at 8d810f1 from 00:07 UTC: chain 12's end moved from u_request_sync.stage[0][1] to read_data[4], 57 strip repeaters, 57 input ends under 25 ps of hold, 9 clock moves with 78 clock buffers and delay cells; the wires of 10666 signal nets destroyed, guides kept; route 3139, 366, 187, 7, 0 markers; final report and GDS; about 25 minutes at 8 threads; then make targets-final PASS and make scan-shift FAIL on chain 12 (the chain list that it reads is the stitch's, which chain_end.tcl does not rewrite)"
 2026-12-26-closure-11-signoff,8d810f1,oit_resolver,signoff run on the new top's closure,-1.25,,1.54,,0,1499.1,90965,,"signoff run signoff/oit_resolver.toml -j 14 --record in the clone, 00:47 to 01:21 UTC: SIGNOFF FAIL oit_resolver (not signed off): 28 passed (crossings, clocks, routing, drc, lvs, ir, levels and goals among them); failed: slack, setup/func/SS -1.247 ps on quad_depth[10] to u_input.g_near[0].entry[42]/D, 1 of 4935 ends; the port delays count from u_bridge_core.read_data[4] (583.9 ps at SS), the chain end that the closure moved to the mean; hold +1.54 ps (estimate); runs/reports/thirteenth-pass-closure-11.txt"
+2026-12-27-path-probe-1,8d810f1,oit_resolver,one-corner timing of closure-11's signed-off top (scratch),-1.2,,90.6,,,,,,"openroad on sign-off's final.odb and parasitics with the project's functional SDC, one corner a session, SPEF read before the SDC as sign-off does: quad_depth[10] to u_input.g_near[0].entry[42]/D setup -1.2 ps at SS, hold +90.6 ps at FF; hold5343 as HB4xp67/HB3xp67/HB2xp67/HB1xp67/BUFx2: setup -1.2/+29.6/+58.3/+81.2/+116.8 ps at SS, hold +90.6/+78.5/+67.1/+56.0/+44.1 ps at FF; with the SPEF read after the SDC the same path read -16.8 ps (another reference register)"
+2026-12-27-shift-1,36700bc,oit_resolver,scan shift of closure-11's top with the rewritten chain list,,,,,,,,,"chain_end.tcl of 36700bc run alone on the route step's top (it writes the stitch's list with chain 12's last two flops swapped, and stops with FLW-1005 on a list already swapped), then scripts/scan/scan_shift.py oit_resolver --odb closure-11's 6_final.odb --chains that list: PASS, 14 chains"
+2026-12-27-closure-dry-1,36700bc,oit_resolver,the closure's four scripts without routing (scratch),,,,,,,,,"chain_end, strip_repeaters, clock_eco and port_setup on the route step's top of the clean clone, 8 threads, about 4 minutes a try; first with a 15 ps margin (0 input ends under it; worst u_input.g_near[0].entry[42]/D at +21.1 ps in sign-off's reading; reference shift +27.1 ps at SS and -13.1 ps at FF), then at 40 ps (a NaN from a pin arrival property stopped it; the delay now comes from the path's points), then at 40 ps: hold5343 and hold5268 HB4xp67 to HB3xp67, setup +51.2 and +64.0 ps, hold through them +70.5 and +64.9 ps"

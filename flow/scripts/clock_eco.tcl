@@ -1,4 +1,4 @@
-# Clock ECO on the routed top: the closure stage's third script
+# Clock ECO on the routed top: the closure stage's fourth script
 #
 # The port budgets count from the mean clock arrival of the top's core clock
 # registers (*Painswick-OIT resolver integration*, section Port budgets), and

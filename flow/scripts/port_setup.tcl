@@ -1,4 +1,4 @@
-# Setup of the input ends on the routed top: the closure stage's fourth script, after the clock ECO
+# Setup of the input ends on the routed top: the closure stage's fifth script, after the clock ECO
 #
 # The port budgets count from the mean clock arrival of the top's registers (*Painswick-OIT
 # resolver integration*, section Port budgets). The flow's constraints count the input delays
