@@ -177,9 +177,14 @@ Not done, and what is next
 --------------------------
 
 B's top, and ECO 2's top on A, miss setup on bank 3's ``sts_drop`` because bank 3's new pin
-buffer adds its delay to bank 3's clock. The buffer can take its clock one stage further up
-the tree, from the net that drives ``wire3427``: the long wire then lies ahead of the buffer
-as now, and the repeater's delay that it skips makes up for the buffer's. That keeps bank 3's
-clock where it was and the flat hold fix with it. It needs the closure, A's top sign-off,
-both top ECO stages and their sign-offs again. ECO 1 alone on A's bank did not change
+buffer adds its delay to bank 3's clock. The buffer can take its clock further up the tree, so
+that the delays that it skips make up for its own, and bank 3's clock stays where it was with
+the flat hold fix kept. A try in the working tree (2026-12-27-closure-dry-3) tapped the net
+into ``wire3427``, chosen by the clock ECO's constants for a new stage (predicted -2.0 ps at
+SS). Estimated from placement, bank 3's pin still came 35.0 ps later at SS, against 44.4 ps
+on its own net, where the routed result was 32.0 ps. The constants, fitted to short new
+stages, do not hold for a 140 um wire behind a weaker driver, so the change was set aside.
+The tap should be chosen by the arrival that each try gives, or the long wire driven by a
+stronger buffer. Any such change needs the closure, A's top sign-off, both top ECO stages and
+their sign-offs again. ECO 1 alone on A's bank did not change
 and was not run again (its last sign-off: 2026-12-26-release-7-eco).
