@@ -185,6 +185,26 @@ SS). Estimated from placement, bank 3's pin still came 35.0 ps later at SS, agai
 on its own net, where the routed result was 32.0 ps. The constants, fitted to short new
 stages, do not hold for a 140 um wire behind a weaker driver, so the change was set aside.
 The tap should be chosen by the arrival that each try gives, or the long wire driven by a
-stronger buffer. Any such change needs the closure, A's top sign-off, both top ECO stages and
-their sign-offs again. ECO 1 alone on A's bank did not change
+stronger buffer.
+
+Routed tries then measured that choice (2026-12-27-tap-probe-1). Bank 3's buffer was tapped
+one and two levels up, and the whole top was routed for each; both routes reached 0 markers.
+The routed tops were then read alike with OpenROAD's own extraction. Bank 3's pin read as
+follows, late at SS and early at FF:
+
+======================================== ============ ============
+Bank 3's clock pin                       SS (ps)      FF (ps)
+======================================== ============ ============
+route step, no pin buffer                282.0        151.0
+release-12, tapped on its own net        307.6        164.6
+tapped one level up (``delaybuf_39``)    291.6        155.0
+tapped two levels up (``delaybuf_38``)   267.3        142.1
+======================================== ============ ============
+
+One level up gives back 16 ps of the 25.6 ps that release-12's buffer cost at SS, about the
+15.2 ps that ``sts_drop`` misses by, so that choice would leave that path at about zero. Two
+levels up clocks bank 3 15 ps earlier than the route step did: ``sts_drop`` would gain about
+40 ps on release-12, and hold on paths out of bank 3 would lose about 9 ps at FF. The flat
+hold inside bank 3 was not read on either try. Any such change needs the closure, A's top
+sign-off and flat timing, both top ECO stages and their sign-offs again. ECO 1 alone on A's bank did not change
 and was not run again (its last sign-off: 2026-12-26-release-7-eco).
