@@ -448,6 +448,50 @@ for {set bit 0} {$bit < 12} {incr bit} {
   $d connect [dict get $taps [port read_data_next $bit]]
 }
 
+# The drop count's adder in SLVT. Every new gate in the fan-out of the four banks' sts_drop,
+# up to the count flops, takes the SLVT twin of its master (same footprint and pins), as the
+# repeaters on those nets are SLVT. On A's closure of commit 0d8c1ff, whose pin buffer clocks
+# bank 3 32 ps later at SS, B's top and ECO 2's top on A missed setup by 15.2 and 15.7 ps on
+# u_bank3/sts_drop to u_regs.drop_count[0] (2026-12-27-release-12): 356 ps of the bank's
+# clock to output, 175 ps of repeaters and 464 ps in seven LVT gates of the adder
+# (XNOR2x2, MAJx2, MAJx2, OR5x1, OR5x1, NOR3x1, OA21x2). The read mux, whose paths from the
+# count flops to read_data carry the least hold of the new logic, keeps its LVT gates.
+set slvt_cells {}
+set cone {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  lappend cone [dict get $taps [port bank_drop $bank]]
+}
+set seen [dict create]
+while {[llength $cone] > 0} {
+  set cone [lassign $cone net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [lsearch -exact $added $inst] < 0 || [lsearch -exact $flops $inst] >= 0
+        || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin]} {
+      utl::error FLW 1014 "[$inst getName] of $name has no SLVT twin by name"
+    }
+    set master [$db findMaster $twin]
+    if {$master == "NULL" || ![$inst swapMaster $master]} {
+      utl::error FLW 1014 "cannot make [$inst getName] of $name an SLVT $twin"
+    }
+    lappend slvt_cells $inst
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+        lappend cone [$out getNet]
+      }
+    }
+  }
+}
+if {[llength $slvt_cells] == 0} {
+  utl::error FLW 1014 "no new gate in the fan-out of sts_drop"
+}
+utl::info FLW 1015 "[llength $slvt_cells] gates of the drop count's adder in SLVT: [lsort [lmap inst $slvt_cells {$inst getName}]]"
+
 # Places. The tile flops stand by u_input.ready, whose leaf they share. Every other new cell
 # goes to the mean of the pins that it connects: all pins of a new net, the driver of an old
 # one, found again and again until the places settle.

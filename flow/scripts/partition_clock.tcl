@@ -19,26 +19,9 @@
 # net estimated from its placement, goes to the log (FLW-1012, FLW-1013), and the clock ECO
 # after this script reads the changed tree. Sign-off's clock, slack and crossing checks of
 # the top, and the project's flat timing, judge the result.
-#
-# Where the buffer takes its clock (TAP_LEVELS). By default it hangs on the pin's old net, and
-# its delay then comes on top of the partition's clock. On the top of commit 0d8c1ff
-# (2026-12-27-release-12) that made bank 3's clock 32 ps later at SS, and B's top and ECO 2's
-# top on A missed setup by 15 ps from bank 3's sts_drop to the register block. A partition
-# named in TAP_LEVELS takes its buffer's input that many buffers further up its clock path
-# instead, so that the delay skipped makes up for the buffer's own. The level comes from
-# routed tries, since the placement estimate of the new net was 12 to 25 ps off the routed
-# figure (2026-12-27-closure-dry-3): on the route step's top, routed and read with OpenROAD's
-# extraction alike (2026-12-27-tap-probe-1), bank 3's pin came at 282.0 ps at SS and 151.0 ps
-# at FF without a buffer, 307.6 and 164.6 on its own net, 291.6 and 155.0 one level up and
-# 267.3 and 142.1 two levels up. Two levels up is the lowest tap that does not make bank 3's
-# clock later than the route step's, for which its port budgets were met. It costs hold on
-# paths out of bank 3 about 9 ps at FF: the least of them read +17.7 ps in sign-off's view
-# of commit 36700bc (2026-12-27-path-probe-2). A tap must be a buffer or inverter pair's
-# input net with one driver inside the clock tree; anything else stops the stage (FLW-1014).
 
 set pin_reach 40.0
 set pin_buffer BUFx12_ASAP7_75t_L
-set tap_levels {u_bank3 2}
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -110,45 +93,14 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-    # The tap: the pin's own net, or the input net of the buffer that many levels up
-    set tap_driver $driver
-    set levels 0
-    if {[dict exists $tap_levels [$inst getName]]} {
-      set levels [dict get $tap_levels [$inst getName]]
-    }
-    for {set level 0} {$level < $levels} {incr level} {
-      set up_inst [$tap_driver getInst]
-      set inputs {}
-      foreach up_iterm [$up_inst getITerms] {
-        if {[$up_iterm isInputSignal] && [$up_iterm getNet] ne "NULL"} {
-          lappend inputs $up_iterm
-        }
-      }
-      if {[llength $inputs] != 1 || ![[$up_inst getMaster] isCore] \
-            || ![string match {BUF*} [[$up_inst getMaster] getName]]} {
-        utl::error FLW 1014 "$pin_name: [$up_inst getName] ([[$up_inst getMaster] getName]), level [expr {$level + 1}] up, is no clock buffer"
-      }
-      set up_net [[lindex $inputs 0] getNet]
-      set up_drivers {}
-      foreach other [$up_net getITerms] {
-        if {[$other isOutputSignal]} {
-          lappend up_drivers $other
-        }
-      }
-      if {[llength $up_drivers] != 1 || [$up_net getSigType] ne "CLOCK"} {
-        utl::error FLW 1014 "$pin_name: net [$up_net getName], level [expr {$level + 1}] up, has [llength $up_drivers] cell drivers and type [$up_net getSigType]"
-      }
-      set tap_driver [lindex $up_drivers 0]
-    }
-    lappend planned [list $inst $iterm $driver $reach $pin_name [pc_arrival $pin_name] \
-      [$tap_driver getNet] [[$tap_driver getInst] getName] $levels]
+    lappend planned [list $inst $iterm $driver $reach $pin_name [pc_arrival $pin_name]]
   }
 }
 
 set added {}
 set touched {}
 foreach plan $planned {
-  lassign $plan inst iterm driver reach pin_name before tap_net tap_name levels
+  lassign $plan inst iterm driver reach pin_name before
   set name [$inst getName]
   set net [$iterm getNet]
   lassign [pc_centre $iterm] px py
@@ -170,14 +122,14 @@ foreach plan $planned {
     $new_net setNonDefaultRule [$net getNonDefaultRule]
   }
   $iterm disconnect
-  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new_net
   $iterm connect $new_net
   lappend added $buffer
-  lappend touched [$net getName] [$new_net getName] [$tap_net getName]
-  utl::info FLW 1012 [format "%s/%s: driver %s %.1f um away; %s drives it from %.2f %.2f um, its input on %s's output (%d levels up)" \
+  lappend touched [$net getName] [$new_net getName]
+  utl::info FLW 1012 [format "%s/%s: driver %s %.1f um away; %s drives it from %.2f %.2f um" \
     $name [[$iterm getMTerm] getName] [[$driver getInst] getName] $reach [$buffer getName] \
-    [expr {$x / double($units)}] [expr {$y / double($units)}] $tap_name $levels]
+    [expr {$x / double($units)}] [expr {$y / double($units)}]]
 }
 
 if {$added ne {}} {
