@@ -319,7 +319,7 @@ A response keeps the request's write bit and address, has hop count 0 and carrie
 read data (reads) or the request's data unchanged (writes). An error response carries
 data 0. A node forwards a frame one ``ring_clk`` cycle after it arrives, and answers a
 request for it within 12 cycles of the request at ``ring_in``, plus one for each frame that
-it forwards in that time.
+it forwards or answers at once in that time.
 
 .. list-table:: Registers
    :header-rows: 1

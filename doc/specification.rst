@@ -159,8 +159,8 @@ is in reset ``ring_out_valid`` is 0, and frames sampled at ``ring_in`` from the 
 edge after ``ring_rst_n`` falls to the 4th after it rises are dropped (one edge later if a
 resample flop goes metastable). Core logic, tiles in progress and the core registers are
 not affected. A write sampled at ``ring_in`` one ``ring_clk`` period or more before
-``ring_rst_n`` falls is made in the core, and a later one may be lost. Neither gets a
-response.
+``ring_rst_n`` falls is made in the core, and a later one may be lost. A response that has
+not left on ``ring_out`` by the 2nd ring edge after ``ring_rst_n`` falls is lost.
 
 Ports during reset
 ~~~~~~~~~~~~~~~~~~
@@ -377,7 +377,7 @@ forwarded unchanged.
 The ring master keeps at most one access in flight on the whole ring: it sends the next
 request only after the response to the previous one has returned, or after a time-out of
 its own. A node answers within 12 ``ring_clk`` cycles of the request at ``ring_in``, plus
-one for each frame that it forwards in that time. An access is pending from its request at
+one for each frame that it forwards or answers at once in that time. An access is pending from its request at
 ``ring_in`` until its response has left on ``ring_out``, also while that response waits
 behind forwarded frames. A node that receives a request for itself while it still has an
 access pending answers the new one at once with the error response, ``ID`` included, and
