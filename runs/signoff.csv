@@ -38,13 +38,13 @@ oit_bank-eco1,core_area_um2,10142.5
 oit_bank-eco1,die_area_um2,10582.2
 oit_bank-eco1,excepted_endpoints,0
 oit_bank-eco1,exceptions,4
-oit_bank-eco1,hold_slack_ns,0.004218
+oit_bank-eco1,hold_slack_ns,0.004249
 oit_bank-eco1,period_ns,1
-oit_bank-eco1,power_mw,58.0466
-oit_bank-eco1,setup_slack_ns,0.044282
+oit_bank-eco1,power_mw,58.0472
+oit_bank-eco1,setup_slack_ns,0.043866
 oit_bank-eco1,synth_cells,6922
 oit_bank-eco1,timed_endpoints,13124
-oit_bank-eco1,wire_length_um,70304.9
+oit_bank-eco1,wire_length_um,70334.8
 oit_bank-eco2,bench_append_cycles,1024
 oit_bank-eco2,bench_drop_count_layers,4095
 oit_bank-eco2,bench_drop_count_step,4095
@@ -89,8 +89,8 @@ oit_resolver-b,exceptions,16
 oit_resolver-b,hold_slack_ns,0.004633
 oit_resolver-b,max_delays_ns,11
 oit_resolver-b,period_ns,1
-oit_resolver-b,power_mw,243.158
-oit_resolver-b,setup_slack_ns,-0.015174
+oit_resolver-b,power_mw,243.159
+oit_resolver-b,setup_slack_ns,0.028816
 oit_resolver-b,synth_cells,4636
 oit_resolver-b,timed_endpoints,10154
 oit_resolver-b,wire_length_um,272969
@@ -106,8 +106,8 @@ oit_resolver-eco2,exceptions,16
 oit_resolver-eco2,hold_slack_ns,0.004633
 oit_resolver-eco2,max_delays_ns,11
 oit_resolver-eco2,period_ns,1
-oit_resolver-eco2,power_mw,243.143
-oit_resolver-eco2,setup_slack_ns,-0.015658
+oit_resolver-eco2,power_mw,243.144
+oit_resolver-eco2,setup_slack_ns,0.028816
 oit_resolver-eco2,synth_cells,4636
 oit_resolver-eco2,timed_endpoints,10154
 oit_resolver-eco2,wire_length_um,272969
