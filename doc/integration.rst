@@ -68,10 +68,8 @@ target fails and names the file, and the last hand-off is left as it was. The pi
 abstract, the netlist and the three models are compared, and any difference fails the
 target.
 
-The manifest also gives that run's verdict. On the fourth pass the bank passed
-(2026-12-24-signoff-1), the sorter failed on setup, -7.2 ps at SS on two return inputs
-(2026-12-24-signoff-2), and the top stayed open on the slew of 6 pins and on the sorter
-(2026-12-24-signoff-4).
+The manifest also gives that run's verdict. In release 1.1 every level of both revisions
+passed (2026-12-27-release-14).
 
 Clocks
 ------
@@ -101,9 +99,9 @@ derates on cells and wires.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures below are from the databases as signed off: the fifth-pass bank and sorter, and
-the released top of each revision after its closure stage and clock ECO (release 1.0). The
-means are the sign-off runs' own per-register arrivals, averaged here.
+The figures below are from the databases of release 1.1 as its release run signed them off
+(2026-12-27-release-14). The means are the sign-off runs' own per-register arrivals,
+averaged here.
 
 .. list-table:: Mean clock arrival at each level's own registers (ps)
    :header-rows: 1
@@ -113,46 +111,43 @@ means are the sign-off runs' own per-register arrivals, averaged here.
      - SS
      - TT
      - FF
-     - Run
    * - ``oit_bank``
      - ``core_clk``
-     - 222.2
-     - 163.1
-     - 130.3
-     - 2026-12-24-signoff-5
+     - 222.5
+     - 163.3
+     - 130.5
    * - ``oit_sort``
      - ``core_clk``
      - 276.3
      - 203.7
      - 164.0
-     - 2026-12-24-signoff-7
    * - ``oit_resolver``, revision A
      - ``core_clk``
-     - 527.9
-     - 402.6
-     - 332.0
-     - 2026-12-25-release-6
+     - 548.0
+     - 420.3
+     - 348.4
    * - ``oit_resolver``, revision B
      - ``core_clk``
-     - 528.5
-     - 403.1
-     - 332.5
-     - 2026-12-26-release-6b
-   * - ``oit_resolver``
+     - 547.6
+     - 420.1
+     - 348.3
+   * - ``oit_resolver``, revision A
      - ``ring_clk``
-     - 147.7
-     - 107.4
-     - 85.5
-     - 2026-12-24-signoff-10
+     - 142.3
+     - 103.7
+     - 82.8
+   * - ``oit_resolver``, revision B
+     - ``ring_clk``
+     - 142.4
+     - 103.8
+     - 82.9
 
 Sign-off takes each register's arrival midway between its early and late arrival, with the
 derates, and counts from the input of the ``BUFx4_ASAP7_75t_R`` that the constraints put
 on the clock pin. The top's mean is over the top's own registers. A partition's registers
 sit behind their own tree and are not counted. Sign-off's port skew check holds each of the
 top's port registers against the mean in that table. In revision A all 590 lie within
-42.2 ps of it at SS, and in revision B all 592 within 41.5 ps (the runs above). The
-``ring_clk`` row is from the seventh pass's top, before the closure's clock ECO, which moved
-only ``core_clk`` registers.
+43.9 ps of it at SS, and in revision B all 592 within 44.2 ps.
 
 .. list-table:: Spread of register arrivals (ps), late arrivals without derates
    :header-rows: 1
@@ -165,8 +160,8 @@ only ``core_clk`` registers.
    * - ``oit_bank``
      - ``core_clk``
      - 2,913
-     - 194.8 to 247.8
-     - 114.2 to 146.5
+     - 195.5 to 248.5
+     - 114.5 to 147.3
    * - ``oit_sort``
      - ``core_clk``
      - 6,153
@@ -175,21 +170,20 @@ only ``core_clk`` registers.
    * - ``oit_resolver``
      - ``core_clk``
      - 1,758
-     - 436.0 to 682.3
-     - not recorded
+     - 461.8 to 699.7
+     - 282.9 to 470.3
    * - ``oit_resolver``
      - ``ring_clk``
      - 100
-     - 148.3 to 153.4
-     - 85.3 to 89.3
+     - 142.4 to 147.1
+     - 82.3 to 85.7
 
-These come from the clock report (``make clock-report``) on the same databases. The report
-runs at SS and FF only, so TT has no spread. For revision A's released top it ran in
-2026-12-26-release-7, with a mean of 535.6 ps over the late arrivals at SS, and only its SS
-figures were recorded. The ``ring_clk`` row is from the seventh pass's top. There, the
-partitions' clock pins were reached at 293.4 ps (``u_sort``) to 396.1 ps (``u_bank1``) at
-SS, and 196.7 to 240.3 ps at FF, 131 to 234 ps before the top's register mean at SS, as
-the partitions' insertion delays ask.
+These come from the clock report (``make clock-report``) on revision A's databases in the
+same run. The report runs at SS and FF only, so TT has no spread. At the top the late
+arrivals' mean is 555.7 ps at SS and 353.1 ps at FF. The partitions' clock pins are reached
+at 346.6 ps (``u_sort``) to 419.3 ps (``u_bank3``) at SS, and 217.1 ps (``u_bank0``) to
+265.4 ps (``u_bank3``) at FF, 136 to 209 ps before the top's register mean at SS. The clock
+report was not run on revision B's top.
 
 In the hand-off, each timing model gives the clock pin's earliest and latest arrival
 inside the level as its minimum and maximum clock tree path, and ``LEVEL_clocks.txt``
@@ -239,9 +233,9 @@ Port budgets
 Every port of the top is registered inside it, or driven by a register. The budgets below
 are what the chip may spend outside the top. Each counts from the mean clock arrival at the
 top's own registers at the same corner, as in the first table of insertion delays. For
-example, at SS the released top's ``core_clk`` mean is 527.9 ps in revision A
-(2026-12-25-release-6; 528.5 ps in revision B), so a quad input with its 400 ps budget must
-be at its pin 927.9 ps after the clock edge
+example, at SS the released top's ``core_clk`` mean is 548.0 ps in revision A (547.6 ps in
+revision B), so a quad input with its 400 ps budget must be at its pin 948.0 ps after the
+clock edge
 (counted, like the mean, from the clock driver's input), and the top keeps the other
 600 ps of the period.
 
@@ -390,7 +384,7 @@ figures below run again.
 The static IR drop limit is 3% of the supply for each rail, with 0.75% in each partition
 and 2.25% at the top, because the top carries every partition's current from the bumps.
 
-.. list-table:: Static IR drop (mV), fourth pass, summed against 18.9 mV (3% of 0.63 V)
+.. list-table:: Static IR drop (mV) of release 1.1, revision A, summed against 18.9 mV (3% of 0.63 V); the top's share and the sums are estimates
    :header-rows: 1
 
    * - Partition
@@ -401,49 +395,52 @@ and 2.25% at the top, because the top carries every partition's current from the
      - VSS at the top
      - VSS sum
    * - ``u_bank0``
-     - 3.59
-     - 13.40
-     - 17.00
-     - 3.69
-     - 9.45
-     - 13.14
+     - 3.54
+     - 11.39
+     - 14.93
+     - 3.47
+     - 9.16
+     - 12.63
    * - ``u_bank1``
-     - 3.59
-     - 8.82
-     - 12.41
-     - 3.69
-     - 11.19
-     - 14.88
+     - 3.54
+     - 9.21
+     - 12.75
+     - 3.47
+     - 12.13
+     - 15.60
    * - ``u_sort``
      - 0.72
-     - 1.18
-     - 1.90
-     - 0.75
-     - 1.06
-     - 1.82
+     - 0.94
+     - 1.67
+     - 0.76
+     - 1.27
+     - 2.03
    * - ``u_bank2``
-     - 3.59
-     - 13.46
-     - 17.06
-     - 3.69
-     - 8.33
-     - 12.02
+     - 3.54
+     - 12.30
+     - 15.84
+     - 3.47
+     - 7.09
+     - 10.57
    * - ``u_bank3``
-     - 3.59
-     - 11.37
-     - 14.96
-     - 3.69
-     - 10.32
-     - 14.01
+     - 3.54
+     - 12.58
+     - 16.12
+     - 3.47
+     - 10.61
+     - 14.08
 
-The figures are from ``make ir-sum`` on the ir runs of 2026-12-24-signoff-1, -2 and -4.
+The figures are from ``make ir-sum`` on the ir runs of the release run 2026-12-27-release-14
+(commit 6b90cbf). Revision B's, from ``scripts/ir_sum.py`` on B's bank and top runs of the
+same release run with A's sorter, are the same but for the VSS sum at ``u_bank1``, 15.61 mV.
 A partition's own drop is its worst pin in its own run (the banks' is the heads macro), and
-the top's share is the top's drop at that partition's supply terminal. The top's worst is
-13.46 mV on VDD at ``u_bank2`` (2.14% of 0.63 V) and the worst sum 17.06 mV (2.71%), also at
-``u_bank2``. The two drops of a sum may lie at different points of the partition. The
-power behind these drops, from the sign-off benches, is 58.1 mW for a bank (56.1 mW of it
-in the SRAMs, 2026-12-24-signoff-1), 7.3 mW for the sorter (2026-12-24-signoff-2) and
-242.9 mW for the whole top (2026-12-24-signoff-4).
+the top's share is the top's drop at that partition's supply terminal. The top is solved on
+the partitions' abstracts, so its share and the sums are estimates. The top's worst is
+12.58 mV on VDD at ``u_bank3`` (2.00% of 0.63 V) and the worst sum 16.12 mV (2.56%), also
+at ``u_bank3``. The two drops of a sum may lie at different points of the partition. The
+power behind these drops, from the sign-off benches of the same run, is 58.0 mW for a bank,
+7.3 mW for the sorter and 243.1 mW for the whole top in revision A (58.0 mW and 243.2 mW in
+B).
 
 Scan and test
 -------------
@@ -484,7 +481,7 @@ partition's chains are reached through the top's scan pins of the same numbers.
    * - 12
      - top core logic
      - ``core_clk``
-     - 1,752
+     - 1,754
    * - 13
      - ring node
      - ``ring_clk``
@@ -492,9 +489,9 @@ partition's chains are reached through the top's scan pins of the same numbers.
 
 The chain lengths are from the scan shift runs (*Scan shift and four-state reset runs*,
 section Scan shift simulation). Every scan flop of the kit has only an inverted output, so
-a chain with an odd number of flops returns its bits inverted. On the fourth pass, shift
+a chain with an odd number of flops returns its bits inverted. In release 1.1, shift
 simulation passed through all 14 chains of the top and every chain of the bank and the
-sorter.
+sorter, in both revisions (2026-12-27-release-14).
 
 .. list-table:: Test controls
    :header-rows: 1
