@@ -300,8 +300,7 @@ Pins and outline
      - 581.04 x 159.348
      - 578.88 x 157.188
 
-The fourth-pass databases are the earlier outlines, 104.76 um square for the bank and
-588.6 x 159.348 um for the top. North pins are on M5, which runs vertically, and east and
+North pins are on M5, which runs vertically, and east and
 west pins on M4 and M6 in turn, which run horizontally. No level has a pin on its south
 edge.
 
