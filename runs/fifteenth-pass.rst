@@ -95,5 +95,9 @@ Not done
   to clock bank 3 earlier without delay cells on that bus.
 - Sign-off times the top on the bank's Liberty view, which read the ``sts_drop`` crossing
   about 20 ps worse than flat timing in release-12 (-15.2 against +5.6 ps). Now it reads
-  +74.7 ps there against +95.5 ps flat. Why the view is worse on this crossing was not looked
-  into.
+  +74.7 ps there against +95.5 ps flat. In a one-corner session on B's sign-off database
+  (2026-12-27-derate-probe-1), taking the cell derate off ``u_bank3`` alone moved
+  ``sts_drop`` from 796.2 to 779.3 ps. The partitions' models keep their levels' 5%
+  derates, and the top's constraints derate every cell, the models among them, by 5% again.
+  That explains 16.9 ps of the 20. Models written without the derate would let the top's
+  derate count once, but would change every top figure, and were not made.
