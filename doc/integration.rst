@@ -59,7 +59,8 @@ and ``test_mode`` left free, so they keep the shift paths too. The constraints' 
 cell is left out, because the model would otherwise count it into every arc (25 ps on
 this kit), which hides hold at the level above. The constraints' 5% derates stay in the
 models, as in the views that the top was built and signed off on, so a chip that derates
-the models again counts them twice. The models list VDD and VSS as plain input pins with
+the models again counts them twice. The top's own sign-off does so: its 5% derates apply to
+the partitions' models too. The models list VDD and VSS as plain input pins with
 no arc.
 
 A level's views are written only when the sign-off run in its folder has read exactly
