@@ -78,6 +78,13 @@ by one beside the release run, in the same clone, with the same commands
 - ECO 1: its patched tree's netlist and the sign-off of its bank (**SIGNOFF PASS**, 29
   checks; setup +43.87 ps, hold +4.25 ps, estimates).
 
+``make signoff-eco SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record`` then ran whole at 6b90cbf in the
+same clone, after the release run (2026-12-27-release-14-eco, 11:40 to 12:58 UTC). All 10
+steps passed. ECO 2's top stage was kept by the stamp that the steps above wrote. The
+sorter's sign-off and the three ECO sign-off runs ran again, with the same verdicts and
+figures, and ``runs/signoff.csv`` came out byte for byte the same. Its summary is at the
+end of ``runs/reports/fifteenth-pass-release-14.txt``.
+
 Estimates
 ---------
 
