@@ -430,6 +430,37 @@ def case_saturate():
     return case
 
 
+def case_tile_run():
+    """Twelve tiles in a row with no reset between them.
+
+    Each tile opens with short runs of one pixel in every lane. A bank appends a run at one
+    fragment in three cycles (a fragment waits while the stages after it hold its pixel), so
+    the four input queues fill and the credits alone pace the input. Every fragment is seen
+    through: its alpha is 64 to 160 and a list holds at most seven, so a fragment lost or taken
+    twice changes its pixel. The quad that carries quad_last leaves out a different set of
+    lanes from tile to tile, and each lane is left out of it in at least eight tiles before
+    the last one.
+    """
+    case = Case("tile_run", 9)
+    rng = case.rng
+    endings = [(), (0, 1, 2), (), (1, 2, 3), (), (0, 2, 3), (), (0, 1, 3), (), (), (), (3,)]
+
+    def seen_through():
+        alpha = rng.randint(64, 160)
+        return pack(rng.randrange(alpha + 1), rng.randrange(alpha + 1), rng.randrange(alpha + 1), alpha)
+
+    for ending in endings:
+        banks = []
+        for bank in range(BANKS):
+            stream = []
+            for local in rng.sample(range(BANK_PIXELS), 24):
+                stream += [(local, case.depth(), seen_through()) for _ in range(rng.randint(3, 6))]
+            banks.append(stream)
+        case.stream(banks, last=False)
+        case.add({lane: (right_pixel(rng, lane), case.depth(), seen_through()) for lane in ending}, last=True)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "random": case_random,
@@ -439,6 +470,7 @@ CASES = {
     "empty": case_empty,
     "short_after_long": case_short_after_long,
     "saturate": case_saturate,
+    "tile_run": case_tile_run,
 }
 
 

@@ -11,7 +11,7 @@ module oit_resolver_tb;
   localparam int FORWARD_EDGES = 1;
   localparam int TILE_DEADLINE = 8000;
   localparam int STALL_LIMIT = 30000;
-  localparam int CASE_LINES = 8192;
+  localparam int CASE_LINES = 16384;
   localparam int READY_BLOCK_PIXELS = 1008;
   localparam int TILE_BASE_CYCLES = 255 * SORT_WIDTH + SORT_WIDTH + 3 * SORT_WIDTH / 4 + PIXEL_LATENCY + 2;
   localparam int DRAIN_LIMIT = 70;
@@ -1300,6 +1300,7 @@ module oit_resolver_tb;
   task automatic test_short_after_long();
     run_case("short_after_long");
     run_case("saturate");
+    run_case("tile_run");
     wait_idle();
   endtask
 
@@ -1744,6 +1745,50 @@ module oit_resolver_tb;
     end
   endtask
 
+  // A ring reset alone with a write for the node offered at every ring edge from the 2nd after
+  // ring_rst_n falls to the 4th after it rises. Each is dropped, so no response comes and no
+  // core register changes.
+  task automatic ring_reset_offering(logic [RING_W-1:0] frame);
+    longint first;
+    longint fall;
+    ring_acquire();
+    first = ring_cycle + 4;
+    fall = ring_edge_time(first) - 3 - random_below(int'(ring_period_ps) - 10);
+    for (longint number = first + 1; number <= first + 7; number++)
+      ring_send.push_back('{frame: frame, edge_number: number});
+    set_resets_at(fall, -1, 0);
+    set_resets_at(fall + 4 * ring_period_ps, -1, 1);
+    while (ring_rise_edge < ring_fall_edge || ring_cycle < ring_rise_edge + 5)
+      @(ring_drive_event);
+    if (ring_fall_edge != first || ring_rise_edge != first + 4)
+      fail($sformatf("ring reset seen at edges %0d and %0d, planned for %0d and %0d", ring_fall_edge, ring_rise_edge,
+                     first, first + 4));
+    responses.delete();
+    ring_release();
+  endtask
+
+  // A ring reset alone leaves the core registers as they are: a tile raises the lane error flag,
+  // and writes of ones to STATUS (first round) or of a new CTRL (second) meet the ring reset
+  task automatic ring_reset_keeps_registers();
+    for (int round = 0; round < 2; round++) begin
+      logic [RING_W-1:0] frame = round == 0 ? request_frame(1'b1, REG_STATUS, 32'h1F)
+                                            : request_frame(1'b1, REG_CTRL, {29'd0, ~ctrl_model[2:0]});
+      int errors_before = errors;
+      clear_status(5'h1F);
+      random_tile(30, 80, 0, 30, 0, 0);
+      wait_idle();
+      if (status_model == 5'd0)
+        fail("the tile before a ring reset set no STATUS flag");
+      ring_reset_offering(frame);
+      expect_read(REG_STATUS, {27'd0, status_model}, $sformatf("STATUS after a ring reset with writes offered (round %0d)", round));
+      expect_read(REG_CTRL, ctrl_model, $sformatf("CTRL after a ring reset with writes offered (round %0d)", round));
+      expect_read(REG_TILE_COUNT, {16'd0, tile_count_model}, "TILE_COUNT after a ring reset alone");
+      if (errors == errors_before)
+        $display("ring reset with a write of %08h to register %0d offered at 7 edges: STATUS %02h and CTRL %0h kept",
+                 frame[31:0], frame[39:32], status_model, ctrl_model);
+    end
+  endtask
+
   task automatic test_reset_alone();
     int latency;
     tile_checks_on = 1'b0;
@@ -1756,6 +1801,7 @@ module oit_resolver_tb;
     random_tile(400, 70, 10, 0, 1, 0);
     ring_reset_sweep(latency);
     wait_idle();
+    ring_reset_keeps_registers();
     tile_checks_on = 1'b1;
     random_tile(100, 80, 20, 2, 1, 0);
     wait_idle();
