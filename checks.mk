@@ -1,10 +1,12 @@
-# Scan shift simulation of every level, and the four-state reset run of the RTL
+# Scan shift simulation of every level, the four-state reset run of the RTL and the bench's
+# fixed faults
 
 SCAN_STAGE ?= 6_final
 SCAN_SHIFT := python3 scripts/scan/scan_shift.py
 SCAN_FAULT := build/checks/scan-fault
 
-.PHONY: scan-shift scan-shift-bank scan-shift-sort scan-shift-top scan-shift-fault four-state four-state-fault
+.PHONY: scan-shift scan-shift-bank scan-shift-sort scan-shift-top scan-shift-fault four-state four-state-fault \
+  bench-faults bench-faults-fault
 
 # One level after another, since each build takes two threads
 # The routed top is the closure ECO's result (TOP_FINAL, in the Makefile), with the chain list
@@ -68,3 +70,17 @@ four-state:
 
 four-state-fault:
 	python3 tests/faults/four_state_no_reset.py build/checks/four-state-fault
+
+# Faults that the bench must catch at the ports, and a change that it can't see, on which the
+# check must fail
+BENCH_FAULTS_OUT ?= build/checks/bench-faults
+
+bench-faults:
+	python3 scripts/bench_faults.py tests/faults/bench_faults.txt $(BENCH_FAULTS_OUT)
+
+bench-faults-fault:
+	@if python3 scripts/bench_faults.py tests/faults/bench_faults_unseen.txt $(BENCH_FAULTS_OUT)-unseen; then \
+	  echo "FAIL the bench fault check passed a change that no output shows"; exit 1; \
+	else \
+	  echo "unseen change: the bench fault check failed, as it must"; \
+	fi

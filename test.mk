@@ -1,5 +1,5 @@
-# Test command: model, bench, coverage and mutants at every level, the flow through
-# placement, the placed-design checks and signoff's early run on every level
+# Test command: model, bench, coverage and mutants at every level, the bench's fixed faults,
+# the flow through placement, the placed-design checks and signoff's early run on every level
 
 SIGNOFF_CI := build/ci
 LEVELS := oit_bank oit_sort oit_resolver
@@ -28,7 +28,8 @@ test-model:
 	@tail -n 3 $(SIGNOFF_CI)/model.log
 	python3 model/gen_cases.py --check
 
-# Lock, design, bench, coverage and mutants, the three levels side by side
+# Lock, design, bench, coverage and mutants, the three levels side by side, and the bench's
+# fixed faults beside them
 test-function:
 	@mkdir -p $(SIGNOFF_CI)
 	@status=0; \
@@ -36,11 +37,15 @@ test-function:
 	  nice -n 10 signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_CI)/function/$$level > $(SIGNOFF_CI)/function-$$level.log 2>&1 & \
 	done; \
+	nice -n 10 $(MAKE) --no-print-directory bench-faults BENCH_FAULTS_OUT=$(SIGNOFF_CI)/bench-faults \
+	  > $(SIGNOFF_CI)/bench-faults.log 2>&1 & \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	for level in $(LEVELS); do \
 	  grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(SIGNOFF_CI)/function-$$level.log; \
 	  grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_CI)/function-$$level.log || status=1; \
 	done; \
+	grep -E '^(PASS|FAIL) |^bench faults' $(SIGNOFF_CI)/bench-faults.log || status=1; \
+	grep -qE '^bench faults: ([0-9]+) of \1 caught' $(SIGNOFF_CI)/bench-faults.log || status=1; \
 	exit $$status
 
 # The flow through placement of every level, with the bank's placed-design checks

@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 out=build/bench
 design=designs/oit_resolver.json
 threads=${BENCH_THREADS:-4}
+# More Verilator options, for example --no-assert (scripts/bench_faults.py)
+flags=${BENCH_FLAGS:-}
 period_ns=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
 
 # Runs: the arguments, each one run's plusargs, or else every run of the design file
@@ -20,7 +22,7 @@ fi
 
 mkdir -p "$out"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  --x-initial unique --x-assign unique -j "$threads" --top-module oit_resolver_tb \
+  --x-initial unique --x-assign unique -j "$threads" $flags --top-module oit_resolver_tb \
   --Mdir "$out/obj" -o bench \
   rtl/oit_pkg.sv $(ls rtl/*.sv | grep -v oit_pkg.sv) sim/*.sv tb/oit_scoreboard_pkg.sv tb/oit_resolver_tb.sv \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "bench build failed"; exit 1; }
