@@ -78,12 +78,30 @@ The function checks (lock, design, bench, coverage, mutants) passed at every lev
 new bench (2026-12-28-function-1). Mutants caught, against the locked bars of 85% and 70%:
 bank 28 of 30 and 17 of 20, sorter 26 of 30 and 15 of 20, top 27 of 30 and 16 of 20.
 
+The release run of 3e25be0
+--------------------------
+
+``make signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record`` started at 01:29 UTC on 2026-12-28 in a
+clean clone of 3e25be0 with an empty build folder (2026-12-28-release-15), beside two CI runs
+and the function checks. It was stopped at the session's end, with the sorter in detailed
+routing and the top not started. Its lines are in
+``runs/reports/sixteenth-pass-release-15.txt``.
+
+- The bank got **SIGNOFF PASS** (28 checks). Gate-level simulation passed all 11 runs on the
+  synthesized and the final netlist, from three random starts and from ones, with the new
+  stimulus. Setup is +44.54 ps and hold +4.57 ps (estimates).
+- Those are the figures of the bank of release 1.0's runs, not of release 1.1's (+44.10 and
+  +4.39 ps, wire 69,780 against 69,747 um). No input of the bank's flow changed between those
+  runs, so the flow gave another layout on this machine.
+- Four-state, ECO 2's bank stage and the ECO count's fault check passed. The clone's
+  ``runs/signoff.csv`` took the new bank figures, and was not copied into the repository,
+  which keeps release 1.1's.
+
 Not done
 --------
 
 - The mutant draws still leave survivors within the bars, among them
   ``u_bridge_core.u_request_sync.clr`` stuck at 0 at the top. No test was written for them
   here.
-- Release 1.1's sign-off ran on the old bench. Its gate-level simulation has not run with the
-  new runs on the routed netlists of release 1.1 (see the README for the release run of this
-  pass).
+- Release 1.1's sign-off ran on the old bench. The sorter's and the top's gate-level
+  simulations have not run the new stimulus, and neither has any netlist of release 1.1.
