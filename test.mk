@@ -1,5 +1,6 @@
-# Test command: model, bench, coverage and mutants at every level, the bench's fixed faults,
-# the flow through placement, the placed-design checks and signoff's early run on every level
+# Test command: model, the ECOs' patched trees, bench, coverage and mutants at every level,
+# the bench's fixed faults, the flow through placement, the placed-design checks and signoff's
+# early run on every level
 
 SIGNOFF_CI := build/ci
 LEVELS := oit_bank oit_sort oit_resolver
@@ -7,26 +8,42 @@ LEVELS := oit_bank oit_sort oit_resolver
 # CI places the top on the partitions' placed views, in a flow variant of its own
 variant = $$([ $$level = oit_resolver ] && echo 3_place || echo base)
 
-.PHONY: test test-model test-function test-flow test-early test-targets
+.PHONY: test test-model test-eco-trees test-function test-flow test-early test-targets
 
 # The function checks run beside the flow, which leaves most cores idle while
 # it places one level after another. They run at a lower priority: the flow is the longer
 # path, and in a CI run of commit ef6bdb6 the sorter's synthesis, 4.5 minutes of CPU, took
 # 27 minutes beside the three levels' function checks at equal priority
-test: test-model
+test: test-model test-eco-trees
 	@mkdir -p $(SIGNOFF_CI)
 	@$(MAKE) --no-print-directory test-function > $(SIGNOFF_CI)/test-function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory test-early test-targets; flow=$$?; \
 	wait $$function; function=$$?; \
 	cat $(SIGNOFF_CI)/test-function.log; \
 	if [ $$flow != 0 ] || [ $$function != 0 ]; then echo "test: flow $$flow, function $$function"; exit 1; fi
-	@echo "test: 5 passed, 0 failed"
+	@echo "test: 6 passed, 0 failed"
 
 test-model:
 	@mkdir -p $(SIGNOFF_CI)
 	@python3 -m unittest discover -s model > $(SIGNOFF_CI)/model.log 2>&1 || { cat $(SIGNOFF_CI)/model.log; exit 1; }
 	@tail -n 3 $(SIGNOFF_CI)/model.log
 	python3 model/gen_cases.py --check
+
+# The three patched trees of the ECOs (ECO 1 alone, ECO 2 alone, and B: ECO 1 then ECO 2), each
+# patch applied exactly to the current sources, and the test cases generated again in each
+# tree, so that a change to the base sources that moves a patch's context fails here
+test-eco-trees:
+	@mkdir -p $(SIGNOFF_CI)
+	@status=0; \
+	for tree in eco1 eco2 b; do \
+	  if $(MAKE) --no-print-directory $$tree-tree > $(SIGNOFF_CI)/$$tree-tree.log 2>&1 && \
+	    (cd build/eco/$$tree/tree && python3 model/gen_cases.py --check) >> $(SIGNOFF_CI)/$$tree-tree.log 2>&1; then \
+	    echo "PASS $$tree-tree: the patches apply exactly and the cases match"; \
+	  else \
+	    echo "FAIL $$tree-tree:"; grep -E 'FAILED|rej|Error|mismatch|differ' $(SIGNOFF_CI)/$$tree-tree.log | head -n 10; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Lock, design, bench, coverage and mutants, the three levels side by side, and the bench's
 # fixed faults beside them
