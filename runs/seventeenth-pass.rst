@@ -73,3 +73,50 @@ ECO 2 alone    oit_resolver  16 of 16          27 of 30            16 of 20
 =============  ============  ================  ==================  ===================
 
 The bars are 85% of all draws and 70% of control draws.
+
+The release run of 55d6528 (2026-12-28-release-16)
+--------------------------------------------------
+
+- Command: ``make signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record`` at commit 55d6528, from
+  06:54 UTC, in the clean clone of 2026-12-28-release-15, pulled with no change in its working
+  tree.
+- Its build folder is the one that release-15 began empty at 3e25be0. Flow stages are kept
+  by content stamps: every stage of the bank, and the sorter's stages to global routing, had
+  the same inputs and were kept. The sorter's route and final stages, the top's whole flow,
+  ECO 1's, ECO 2's and B's bank stages, and every sign-off run and check ran again.
+- It was still running at 14:36 UTC when this record was written, and the session's end
+  stops it: the top's flow and closure stage had finished, and A's top sign-off and B's top
+  stage had started (14:24). A's and B's top sign-off, ECO 2's top stage, flat timing, IR
+  sum, hand-off and the checks after them have no result.
+
+==================================  ===================================================================
+Step                                Result in 2026-12-28-release-16
+==================================  ===================================================================
+oit_bank                            SIGNOFF PASS, 28 checks; setup +44.54 ps, hold +4.57 ps
+                                    (estimates); gate-level 22 of 22 items
+oit_sort                            SIGNOFF PASS, 27 checks; setup +3.42 ps, hold +5.35 ps; gate-level
+                                    22 of 22 items
+b-signoff-oit_bank                  SIGNOFF PASS, 29 checks; setup +44.49 ps, hold +4.44 ps
+                                    (estimates); gate-level 24 of 24 items
+eco1-oit_bank, eco2-oit_bank        PASS
+b-oit_bank, b-bank-views, b-synth   PASS
+four-state, eco-count-fault         PASS
+targets-final, clock-report, scan   PASS
+all other steps                     no result when this was written
+==================================  ===================================================================
+
+The gate-level items of these runs are the bench of 3e25be0, the new stimulus included, on
+each level's synthesized and final netlists.
+
+- The bank's layout is release 1.0's and release-15's, not release 1.1's (setup +44.10 ps,
+  hold +4.39 ps there). So B's bank is another layout too: +44.49 and +4.44 ps here, +43.82
+  and +4.28 ps in release 1.1.
+- The sorter, built here from an empty build folder (its stages from synthesis in release-15,
+  its route and final stages in this run), gave release 1.1's setup and hold to the
+  picosecond.
+- The top is built on these partitions' views, so its layout differs from release 1.1's.
+  Release 1.1's top hold margin was +3.70 ps; the new top's sign-off had no result yet.
+
+So this run does not sign off the mended commit. Release 1.1 stays commit 6b90cbf with the
+run 2026-12-27-release-14, and runs/signoff.csv keeps its figures; this run's ``--record``
+lines stay in the clone.
